@@ -1,0 +1,594 @@
+Diffarreation-ROC specification
+===============================
+
+Diffarreation-ROC is the readout chip of a GEM-TPC front-end card. It receives
+four ADC streams of eight interleaved channels each, finds pulses by digital
+constant-fraction discrimination, fits their charge and time, sorts the hits of
+all 32 channels by time and sends them out in fixed time frames. The chip is one
+flat level, ``roc``, in IHP SG13G2, with a pad ring of 96 pads, ten SRAM macros
+and about 31,000 standard cells, clocked at 135 MHz (7.407 ns).
+
+The ports, registers and the order of events that meet on one resource are
+given in the interface description (doc/interface.rst). This document gives the
+function bit-exactly, the clocking, the floorplan and the derivation of the main
+sizes.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - function
+     - clock
+   * - receiver
+     - ``u_rx_a`` to ``u_rx_d``
+     - captures sample and frame bit on the ADC clock, 8-entry asynchronous
+       FIFO into the core
+     - ``adc_x_clk`` (gated), ``clk``
+   * - lane
+     - ``u_lane_a`` to ``u_lane_d``
+     - pedestal, arming, CFD, window store, pulse fit, hit buffer and head
+       prefetch
+     - lane clock (gated ``clk``)
+   * - readout control
+     - ``u_readout``
+     - readout state, warm-up, sample-time alignment, drain
+     - ``clk``
+   * - merge sorter
+     - ``u_merge``
+     - two-level tournament of three 2-way nodes
+     - back-end clock (gated ``clk``)
+   * - frame assembler and output port
+     - ``u_frame``
+     - frames, CRC-16, 512-record ring in two frame buffers, 12-bit output
+     - back-end clock, ``clk_div2``
+   * - SPI slave and registers
+     - ``u_spi``, ``u_regs``
+     - oversampled SPI, register file, template access
+     - ``clk``
+   * - memory BIST
+     - ``u_bist``
+     - March C- controller; one collar in each SRAM wrapper
+     - ``clk``
+   * - clocks and resets
+     - ``u_clkrst``
+     - root clock gates, test clock muxes, reset synchronizers
+     - all
+
+The top module ``roc_chip`` holds the pad cells and ``u_core``, an instance of
+``roc_core``, which holds the units above. The fit window depth W is the
+parameter ``WINDOW`` of the package ``roc_pkg``.
+
+Sample time and lanes
+---------------------
+
+Each receiver writes one word per ADC clock: the 10-bit sample and the frame
+bit. The frame bit marks channel 0, and the channel number of every following
+word counts up from it (words after channel 7 without a new frame bit are
+numbered 7 and flagged nowhere; they are taken as channel 7). A lane reads one
+word from its FIFO whenever the FIFO is not empty, so it takes one sample per
+core cycle at most and is busy in 59% of the cycles (80 MS/s against 135 MHz).
+
+The sample time is a 20-bit count that belongs to a whole frame of eight
+channels. It is defined only while readout runs, and restarts at every readout
+enable, when it starts at ``S``, the start time (register TIME_START, default
+0). Every timestamp arithmetic below is modulo 2^20.
+
+Readout sequence
+~~~~~~~~~~~~~~~~
+
+1. Warm-up. When readout is enabled, every enabled lane reads and discards
+   its FIFO for 32 core cycles. This flushes samples that were held while
+   readout was off.
+2. Reference. The reference lane is the lowest enabled lane that is still in
+   the sort. The first frame bit that it reads after the warm-up gets sample
+   time ``S``. Call the cycle in which it is read ``c0``.
+3. Alignment. Every other enabled lane gives time ``S`` to the frame bit that
+   it reads from ``c0 - 6`` to ``c0 + 6`` inclusive. Frame bits come every 13.5
+   cycles and the card keeps the four ADCs' frame bits within 40 ns (5.4
+   cycles), so exactly one qualifies. A lane that reads none in that window
+   leaves the sort and reports it as timed out.
+4. Run. Each later frame bit read by a lane adds one to its sample time.
+5. Timeout. An enabled lane whose FIFO delivers no frame bit for 32 core
+   cycles, counted from the readout enable, leaves the sort until readout is
+   next enabled. If the reference leaves before step 2 has happened, the next
+   lowest enabled lane still in the sort becomes the reference and step 2 is
+   taken from its next frame bit.
+
+A lane outside the sort never holds back the sorter or a frame boundary. Its
+hits already in the hit buffer are still sent.
+
+Stopping readout
+~~~~~~~~~~~~~~~~
+
+When readout is disabled the lanes stop reading their FIFOs. Windows already
+complete are fitted and written to the hit buffers, the lanes then leave the
+sort, the sorter drains, the frame assembler closes the open frame with its
+trailer, and the port sends the ring empty. The status bit ``busy`` is high from
+the disable until the port is idle, and the lane and back-end clock gates close
+only then. Configuration writes and a new enable are refused while ``busy`` is
+high. Nothing is left in a hit buffer, the sorter or the ring, so the next run
+starts empty.
+
+Lane arithmetic
+---------------
+
+The registers of a lane are the CFD fraction ``F`` (1 to 15), the delay ``D`` (1
+to 3), the window offset ``P`` (0 to 2), and for each channel ``c`` the pedestal
+``PED[c]`` and the threshold ``THR[c]`` (10 bits each). A value of ``D`` of 0 is
+taken as 1 and a value of ``P`` of 3 as 2. ``F`` = 0 is legal and finds no
+crossing.
+
+The following holds for each channel separately, with ``r[m]`` the raw sample
+of the channel at sample time ``m``.
+
+Pedestal
+  ``x[m] = r[m] - PED[c]``, a signed 11-bit value.
+
+CFD signal
+  ``y[m] = F * x[m] - 16 * x[m - D]``, a signed 16-bit value, which is 16
+  times ``f * x[m] - x[m - D]`` with ``f = F / 16``. ``y[m]`` is defined for
+  ``m >= S + D``.
+
+Above threshold
+  ``a[m] = x[m] > THR[c]``, a signed compare.
+
+Crossing
+  There is a crossing at ``n`` when ``y[n - 1] >= 0`` and ``y[n] < 0``.
+  Crossings are looked for from ``n = S + 4`` on, so that every sample used lies
+  at or after ``S``.
+
+Fine time
+  ``q = floor(64 * y[n - 1] / (y[n - 1] - y[n]))``. Because ``y[n] < 0`` the
+  quotient lies in 0 to 63. The crossing lies at ``n - 1 + q / 64``.
+
+Arming
+  Each channel holds one bit ``armed``, which starts at 0 at sample
+  ``S + 3``. At every later sample ``m`` of the channel:
+
+  - if ``y[m] >= 0`` and ``y[m - 1] < 0`` (the negative lobe has ended),
+    ``armed`` becomes ``a[m]``;
+  - if ``y[m] >= 0`` and ``y[m - 1] >= 0``, ``armed`` becomes
+    ``armed or a[m]``;
+  - if ``y[m] < 0``, ``armed`` keeps its value.
+
+Candidate
+  A crossing at ``n`` opens a candidate with timestamp ``n - 1``, fine time
+  ``q``, window start ``s0 = n - P`` and window end ``e = n - P + W - 1``, and
+  ``qualified = armed or a[n]``, using ``armed`` as it stood after sample
+  ``n - 1``. While the candidate is open (samples ``n + 1`` to ``e``) every
+  sample with ``y[m] < 0`` in the same negative lobe (no sample with ``y >= 0``
+  between ``n`` and ``m``) adds ``a[m]`` to ``qualified``. The threshold may
+  thus be exceeded in the positive lobe before the crossing or in the negative
+  lobe after it.
+
+  A crossing at ``m`` while a candidate is open replaces the candidate if it
+  is not qualified at ``m`` (its lobe has ended without reaching the
+  threshold), and otherwise sets the pile-up flag of the open candidate and is
+  dropped.
+
+  At sample ``e`` the candidate closes. A qualified candidate becomes a fit
+  request, and an unqualified one is discarded. Since ``W >= 4`` and
+  ``P <= 2``, ``e > n``.
+
+Saturation flag
+  Set when any raw sample ``r[s0]`` to ``r[e]`` of the window equals 1023.
+
+Pulse fit
+  The template memory of the lane holds 256 words of 32 bits. The word at
+  address ``{j[2:0], q[5:1]}`` belongs to window position ``j`` (0 to W-1)
+  and CFD phase ``q / 2`` (to 1/32 sample). Bits [31:16] are the charge weight
+  ``wq[j]`` and bits [15:0] the time weight ``wt[j]``, both signed 16-bit.
+
+  ``Q = sum over j of wq[j] * x[s0 + j]`` and
+  ``T = sum over j of wt[j] * x[s0 + j]``, exact signed sums (30 bits
+  suffice).
+
+Charge
+  ``charge = clamp((Q + 2048) >> 12, 0, 16383)``, with an arithmetic shift.
+  A charge weight of 4096 is 1.0.
+
+Time correction
+  If ``Q > 0``, ``s = sign(T) * min(floor(abs(T) / Q), 255)``, and ``s = 0``
+  otherwise. The output fine time is ``clamp(q + s, 0, 63)``, so the hit keeps
+  the crossing's sample time ``n - 1`` and every lane writes its hits in
+  timestamp order. The time weight is in units of 1/64 sample per unit of
+  charge.
+
+Fit order
+  Fit requests of a lane are served in the order in which their windows close.
+  A request waits while the fit is busy with earlier ones. The window store
+  keeps the last W + 3 samples of each channel. A window whose first sample has
+  left the store by the time its fit reads it is dropped and counted as a
+  dropped hit. This happens only when more than six windows of one lane close
+  within about 50 cycles.
+
+Hit format
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [47:28]
+     - timestamp ``n - 1``
+   * - [27:22]
+     - fine time, 1/64 sample
+   * - [21:8]
+     - charge, saturating
+   * - [7:3]
+     - channel, lane in [7:6] (A = 0 to D = 3), channel in lane in [5:3]
+   * - [2]
+     - ADC saturation
+   * - [1]
+     - pile-up
+   * - [0]
+     - late
+
+A lane writes its hits to its 256 x 48 hit buffer. A hit that finds the buffer
+full is dropped and counted.
+
+Merge order
+-----------
+
+The sorter is a tree of three merge nodes. The level-1 nodes take lanes A and B
+and lanes C and D, and the level-2 node takes their outputs. Each node compares
+two 20-bit timestamps modulo 2^20 (``a`` is earlier than ``b`` when
+``(a - b) mod 2^20 >= 2^19``) and selects in one cycle into its own output
+register, so the sorter sends one hit per cycle.
+
+Each input of a node carries either a hit or a placeholder key. A lane's
+placeholder is its watermark: every hit that the lane will still write has a
+timestamp at or above it. The lane computes the watermark on its write side as
+the timestamp of the oldest fit request or fit in progress, or else ``C - W + P
++ 1``, where ``C`` is the latest sample time of which all eight channels have
+been read. The sorter uses the watermark only while the lane's hit buffer, read
+pipeline and head prefetch hold no hit, and uses it delayed by the lane's
+write-to-head latency, so that a hit on its way through the hit buffer is never
+overtaken. A lane outside the sort with no hit has an infinite key.
+
+A node forwards the hit of one input when its timestamp is not later than the
+other input's key. It forwards nothing when neither input holds such a hit, and
+then passes on the earlier of the two keys as its own placeholder. Hits with
+equal timestamps from different lanes may leave in either order. Because sample
+time restarts with readout, fewer than 2^19 sample times separate any two keys
+in the tree, and the compare is always right.
+
+Each lane has a two-entry head prefetch after its hit buffer, so that one lane
+alone also sends one hit per cycle.
+
+Frames
+------
+
+Frame ``F`` covers the sample times ``[F * 2^k, (F + 1) * 2^k)``, with ``k``
+from 8 to 14 (register FRAME_K, default 8). The first frame of a run starts at
+``S`` and ends at the next multiple of ``2^k``.
+
+Boundary
+  The boundary of frame ``F`` with end ``E`` is reached when every lane in the
+  sort has read all eight channels of sample time ``E - 1 - P + W``, the last
+  sample of the latest window that can hold a hit with timestamp ``E - 1``.
+
+Close
+  The frame closes 32 core cycles after its boundary, or earlier, in the cycle
+  in which the first hit of a later frame leaves the sorter. No frame closes
+  while no lane is in the sort. At the end of a run the open frame closes when
+  the sorter has drained.
+
+Late hits
+  A hit whose timestamp lies before the open frame's start is written into the
+  open frame with the late flag set.
+
+Empty frames
+  When the first hit of frame ``F + j`` leaves the sorter while ``F`` is open,
+  frames ``F + 1`` to ``F + j - 1`` are written empty, each with header and
+  trailer.
+
+Every frame consists of a header, its hits and a trailer, each a 48-bit record.
+
+.. list-table:: Header record
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [47:28]
+     - start time of the frame
+   * - [27:24]
+     - ``k - 8``
+   * - [23:20]
+     - lanes in the sort when the frame opened, lane A in bit 20
+   * - [19:16]
+     - 0
+   * - [15:0]
+     - frame number, 0 for the first frame of a run
+
+.. list-table:: Trailer record
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [47:32]
+     - hits in the frame, late hits included
+   * - [31:16]
+     - hits dropped since the previous trailer, saturating at 65535
+   * - [15:0]
+     - CRC-16
+
+The CRC is CRC-16 with the CCITT polynomial 0x1021, start value 0xFFFF, no
+reflection and no final inversion (the check value of the ASCII string
+"123456789" is 0x29B1). It runs over the header, every hit record and bits
+[47:16] of the trailer, most significant bit first.
+
+Ring and output port
+--------------------
+
+The two 256 x 64 frame buffers form one ring of 512 records, filled in order by
+the frame assembler and read by the output port as soon as records are written.
+Bit 8 of a ring address selects the buffer, so the port drains one buffer while
+the assembler fills the other. When the ring is full the sorter stalls, and
+hits are dropped only at a full hit buffer.
+
+The port sends each record as four 12-bit words, bits [47:36] first, one word
+per period of ``clk_div2`` (half the core clock), with ``out_valid`` high. One
+record takes 8 core cycles. Between the trailer of one frame and the header of
+the next, ``out_valid`` is low for ``4m + 1`` words (``m >= 0``). Inside a frame
+it is low only for whole records (``4m`` words, ``m >= 1``), when the next
+record has not been written yet. A receiver that counts the low words modulo 4
+therefore finds every header, even when hits are sparse. The port sends the
+next record without a pause whenever one waits.
+
+``out_clk`` is ``clk_div2`` forwarded and inverted, so ``out_data`` and
+``out_valid`` change half an ``out_clk`` period before the rising edge of
+``out_clk`` at which the receiving FPGA samples them.
+
+Throughput
+~~~~~~~~~~
+
+A frame at ``k = 8`` lasts ``256 * 13.5 = 3456`` core cycles. Its header,
+trailer and one-word gap take ``8 + 8 + 2 = 18`` cycles, which leaves 429.75
+hit slots, or 8.04 core cycles per hit with the framing counted. Without the
+framing the port sends one hit every 8 core cycles while hits wait.
+
+Latency
+~~~~~~~
+
+From a window's last sample leaving its receiver FIFO to its hit leaving the
+sorter, the plan allows W + 18 cycles without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - FIFO read register
+     - 1
+   * - pedestal and arming
+     - 1
+   * - window close and fit request
+     - 1
+   * - W template reads, SRAM access, read register, two-stage multiply,
+       accumulate
+     - W + 4
+   * - time correction divide
+     - 4
+   * - hit assembly
+     - 1
+   * - hit buffer write
+     - 1
+   * - hit buffer read and read register
+     - 2
+   * - merge level 1, level 2, output register
+     - 3
+   * - total
+     - W + 18
+
+The bound of 32 cycles holds up to W = 14, and frames close 32 cycles after
+their boundary.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - use
+   * - 4
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - fit templates, one per lane
+   * - 4
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - hit buffers, one per lane
+   * - 2
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - frame buffers
+
+Each macro stands in a wrapper (``roc_sram``) that holds the read register at
+the macro's pins and the BIST collar. Clock to data out is 5.32 ns at the slow
+corner, so the read register is the only load of the data pins, and it feeds
+both the functional consumer and the BIST comparator. A_CLK and A_BIST_CLK are
+the same clock, A_DLY is tied to 1, and A_BM and A_BIST_BM are tied high since
+every write is a full word. Templates are accessed over SPI only while readout
+is off, so SPI and the fit never compete for the port.
+
+Memory BIST
+-----------
+
+The BIST controller runs March C- on all ten macros in parallel, first with a
+solid background and then with a checkerboard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations
+   * - 1
+     - up
+     - w0
+   * - 2
+     - up
+     - r0, w1
+   * - 3
+     - up
+     - r1, w0
+   * - 4
+     - down
+     - r0, w1
+   * - 5
+     - down
+     - r1, w0
+   * - 6
+     - up
+     - r0
+
+Value 0 of the solid background is all zeros. Bit ``i`` of value 0 of the
+checkerboard at address ``a`` is ``(i + a) mod 2``. Value 1 is the complement.
+The run takes 2 x 10 x 256 operations plus a few cycles at each end, about
+5,200 cycles. The controller broadcasts address, operation and background over
+a bus that each collar registers once. A_MEN and A_BIST_MEN are low in the cycle
+before and the cycle after every change of A_BIST_EN. BIST forces the lane and
+back-end clock gates open while it runs. At its end the hit buffer and ring
+pointers are cleared, and the templates must be written again.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func, bist (ns)
+     - shift (ns)
+   * - ``clk``
+     - pad ``clk``
+     - 7.407
+     - 40.0
+   * - ``adc_a_clk`` to ``adc_d_clk``
+     - pads
+     - 12.5
+     - replaced by ``clk``
+   * - ``clk_div2``
+     - divider in ``u_frame``
+     - 14.814
+     - output registers on ``clk``
+   * - ``out_clk``
+     - pad, forwarded from the divider
+     - 14.814
+     - 80.0
+
+SPI is sampled in the ``clk`` domain, 13.5 times the highest SCLK rate, and has
+no clock of its own. The ADC clocks are asynchronous to ``clk`` and to each
+other.
+
+Root clock gates sit at each lane (open while readout runs and the lane is
+enabled, for an SPI template access, and while BIST runs) and at the back end
+(merge sorter, frame assembler and output port: open while readout runs or is
+draining, and while BIST runs). Each receiver's write side has a gate that is
+open while readout runs and the lane is enabled. Every gate is transparent when
+``test_mode`` is high. SPI, registers, readout control and BIST stay on the free
+clock.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` 135 MHz, ADC clocks 80 MHz
+   * - shift
+     - 1
+     - live
+     - ``clk`` 25 MHz, every register on ``clk``
+   * - bist
+     - 0
+     - 0
+     - ``clk`` 135 MHz, BIST started over SPI
+
+Scan has four chains, stitched by location after the first global placement.
+Chain ``k`` enters on ``adc_a_data[0]`` to ``adc_d_data[0]`` for ``k`` = 0 to 3
+and leaves on ``out_data[k]``. While ``test_mode`` is high the ADC clocks and
+the divided clock are replaced by ``clk`` through test clock muxes, the reset
+synchronizers are bypassed, and ``out_data[3:0]`` carry the chain outputs.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer in ``clk`` and in each ADC clock domain. Each receiver also has a
+reset bit (register RX_RESET) that holds both sides of its FIFO in reset while
+it is set. Resets are given in the interface description with their minimum
+lengths.
+
+Sizes and margins
+-----------------
+
+SRAM read
+  7.407 - 0.2 (uncertainty) - 5.32 x 1.05 (clock to output with 5% OCV)
+  - 0.34 (setup of a scan flop) = 1.28 ns for wire and clock skew, so the read
+  register sits within 50 um of the pins and the macro's clock must not arrive
+  later than the register's.
+
+Hold at the macros
+  1.08 ns at the slow corner and 0.42 ns at the fast one, so the data, address
+  and control pins need delay cells, about 1,500 in all.
+
+Window store
+  W + 3 samples of 10 bits for each of 32 channels, ``32 * 10 * (W + 3)``
+  flip-flops, 2,880 at W = 6. With the fit taking W cycles a window, the
+  seventh of seven windows that close together starts ``6W`` cycles late, and
+  the store keeps its first sample for about 50 cycles.
+
+Die
+  The die is pad-limited. With 80 um pads, 180 um corners and a 140 um
+  bond-pad and seal-ring margin, 30 pads on the north and south edges and 18 on
+  the east and west give about 3,040 x 2,080 um and a core of about
+  2,400 x 1,440 um inside the pad ring.
+
+Floorplan
+---------
+
+A strip about 80 um deep along the north and south edges, between the core ring
+and the macro rows, holds the four receivers and the routes from the ADC pads,
+because the macros block Metal1 to Metal4. The macros stand in rows just inside
+these strips with their pins facing the center. The south row holds, from west
+to east, the template and hit buffer of lane A and then the hit buffer and
+template of lane B, so that the hit buffers lie next to the merge sorter. The
+north row holds lanes C and D in the same order, flipped in y. The vertical
+budget is 1,440 um less two 35 um rings, two 80 um strips, two 119 um macro
+rows and two 40 um halos, which leaves about 890 um for two lane bands of about
+200 um and the center band. The merge sorter sits at the center. The two frame
+buffers stand at the east of the center band, one above the other with their
+pins facing each other, and the frame assembler and output port fill the
+channel between them next to the east pads. SPI, registers, BIST, the clock
+root and the reset synchronizers sit at the west next to their pads. Macros
+are placed in R0, MX, MY or R180 only.
+
+Signals route on Metal1 to Metal5. The core supply is a ring and a mesh on
+TopMetal1 and TopMetal2 fed from the six VDD and six VSS pads. Over the SRAMs,
+Metal5 stripes cross the macros' Metal4 supply pins and join TopMetal1. The
+static IR drop is at most 3% on each rail.
+
+Clock tree
+  Insertion delay at most 3.5 ns from the ``clk`` pad and skew at most 0.7 ns
+  for each clock over its registers and macro clock pins, with the root gates
+  in the path. Registers on ``clk_div2`` count their insertion from the ``clk``
+  pad through the divider. The trunk runs from the west pad to the center, and
+  each root gate sits at the center of its lane.
