@@ -12,9 +12,19 @@
     "rtl/roc_sram.sv",
     "rtl/roc_clkrst.sv",
     "rtl/roc_rx.sv",
+    "rtl/roc_lane_front.sv",
+    "rtl/roc_lane_store.sv",
+    "rtl/roc_lane_cfd.sv",
+    "rtl/roc_lane_divider.sv",
+    "rtl/roc_lane_fit.sv",
+    "rtl/roc_lane_hits.sv",
     "rtl/roc_lane.sv",
     "rtl/roc_readout.sv",
+    "rtl/roc_merge_node.sv",
     "rtl/roc_merge.sv",
+    "rtl/roc_frame_crc.sv",
+    "rtl/roc_frame_assembler.sv",
+    "rtl/roc_frame_port.sv",
     "rtl/roc_frame.sv",
     "rtl/roc_spi.sv",
     "rtl/roc_regs.sv",
@@ -68,7 +78,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=saturate",
+      "+test=bist",
+      "+test=resets",
+      "+test=spi",
+      "+test=phases",
+      "+test=stopclk",
+      "+test=wrap",
+      "+test=disable",
+      "+test=cfd",
+      "+test=sparse"
     ]
   },
   "spec": "doc/plan.rst",

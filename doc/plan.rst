@@ -119,8 +119,8 @@ Lane arithmetic
 The registers of a lane are the CFD fraction ``F`` (1 to 15), the delay ``D`` (1
 to 3), the window offset ``P`` (0 to 2), and for each channel ``c`` the pedestal
 ``PED[c]`` and the threshold ``THR[c]`` (10 bits each). A value of ``D`` of 0 is
-taken as 1 and a value of ``P`` of 3 as 2. ``F`` = 0 is legal and finds no
-crossing.
+taken as 1 and a value of ``P`` of 3 as 2, and the register reads back the
+value taken.
 
 The following holds for each channel separately, with ``r[m]`` the raw sample
 of the channel at sample time ``m``.

@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each finding below has a failing case, the
+fix taken into the specification and the run that must show it. Bench runs are
+named as in the testbench (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - Templates could never be written. They may be written only with the
+       lane disabled, but the template macro sits behind the lane's root gate,
+       which opened only for a running lane or BIST.
+     - serious
+     - The lane gate also opens for each SPI template access. Templates are
+       written again after BIST.
+     - ``spi``: templates loaded with readout off, read back, then fitted
+       charge and time checked
+   * - Output throughput was capped at one hit per 13.6 cycles, because a
+       frame of 3,456 cycles at k = 8 fitted in one 254-record buffer and the
+       port idled for the rest.
+     - serious
+     - The two frame buffers form one 512-record ring drained without pause.
+       cycles_per_hit deducts only header, trailer and gap, and
+       frame_cycles_per_hit keeps the framing (8.04 at k = 8).
+     - ``saturate``, over at least four whole frames
+   * - Lanes could disagree by one sample time after a time sync, since frame
+       bits of one instant leave the four FIFOs up to 2.7 cycles apart.
+     - serious
+     - Sample time restarts at readout enable. The reference's first frame
+       bit is ``S`` and every other lane takes the frame bit within 6 cycles
+       of it. The card keeps frame bits within 40 ns.
+     - ``phases``: ADC phases spread over 40 ns, random enables, equal
+       timestamps for one pulse on all lanes
+   * - A disabled lane, a stopped ADC clock or a receiver reset stopped that
+       lane's count, so on return its watermark held every other lane.
+     - serious
+     - Lane enables, configuration, templates and receiver resets are written
+       only with readout off. A lane without a frame bit for 32 cycles leaves
+       the sort until the next enable. No frame closes while no lane takes
+       part.
+     - ``stopclk`` and ``spi``
+   * - A time sync during readout broke the modulo-2^20 compare and held old
+       hits for up to 52 ms.
+     - serious
+     - Sample time restarts only with readout, when hit buffers, sorter and
+       frame assembler are empty.
+     - ``phases`` and ``disable``
+   * - A write-side watermark let a later hit overtake an earlier one still
+       on its way through the hit buffer.
+     - serious
+     - The watermark is used only while buffer, read pipeline and prefetch
+       are empty, and is delayed by the write-to-head latency.
+     - sorter unit test with hits one cycle apart on two lanes, and the
+       order check of every bench run
+   * - Hits of frame F + 1 reached the assembler before F closed at boundary
+       + 32.
+     - moderate
+     - F closes at boundary + 32 or at the first hit of a later frame.
+     - frame membership check of every bench run
+   * - The CFD quotient overflowed when y[n] = 0 (F = 8, x[n] = 200,
+       x[n-D] = 100) and stamped the hit a sample early.
+     - moderate
+     - A crossing needs y[n-1] >= 0 and y[n] < 0, so the quotient lies in 0
+       to 63.
+     - ``cfd``
+   * - 10 pF on every output exceeds the pad cells' Liberty maximum
+       capacitance, so the capacitance check fails on every output.
+     - serious
+     - Each output pad's outside pin is listed as a macro pin in the sign-off
+       configuration and held to its tables' range. The pad is chosen for the
+       least delay into 10 pF.
+     - sign-off electrical check at every corner
+   * - With the macro rows flush with the core edge, 25 of 30 pad slots per
+       edge faced a macro, which blocks Metal1 to Metal4.
+     - serious
+     - An 80 um strip between core ring and macro row holds the receivers and
+       the pad routes. ADC signal pads face the gaps between macros.
+     - global route without overflow, and the floorplan check
+   * - Hold at the SRAM inputs needs about 3,700 delay cells, unbudgeted.
+     - moderate
+     - A_BM and A_BIST_BM are tied high. About 1,500 delay cells are
+       budgeted. Macro clocks may arrive slightly early.
+     - hold slack at slow and fast in every mode
+   * - Skew over every register could not include the clk_div2 registers.
+     - moderate
+     - Skew is taken per clock. clk_div2 insertion counts from the clk pad
+       through the divider.
+     - clock insertion and skew script at every corner
+   * - BIST started during readout fed March words to the fit, sorter and
+       port, and changed A_BIST_EN during accesses.
+     - moderate
+     - BIST starts only with readout off. A_MEN and A_BIST_MEN are low
+       around each change of A_BIST_EN. Pointers are cleared when BIST ends.
+     - ``bist``, and the BIST gate-level simulation
+   * - The clock table gave clk_div2 an 80 ns period in shift while the text
+       replaced it with clk.
+     - minor
+     - In shift the output registers run on clk and out_clk is forwarded from
+       the divider at 80 ns.
+     - shift-mode timing in sign-off
+   * - The SRAM read margin was given as 1.5 ns. With the scan register's
+       setup it is 1.28 ns.
+     - minor
+     - The budget carries 1.28 ns.
+     - slow-corner setup on every read register
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - With sparse hits every record follows a gap, and records carry no type,
+       so the receiver cannot tell a hit from a trailer or find a frame again
+       (k = 8, one hit in mid-frame).
+     - serious
+     - Inside a frame ``out_valid`` pauses only for whole records of four
+       words. Between frames it is low for 4m + 1 words, so the gap length
+       modulo 4 marks every header.
+     - ``sparse``, and the gap check of every run
+   * - Readout enabled between two lanes' frame bits (B leading A by 30 ns)
+       left B's matching bit unread and the next one 9.5 cycles late, so B
+       never got a time base and its watermark blocked the sorter.
+     - serious
+     - After enable all lanes discard words for 32 cycles. The reference's
+       next frame bit is then ``S``, and other lanes match a frame bit up to
+       6 cycles before or after it.
+     - ``phases``, with enables placed between the lanes' frame bits
+   * - A small pulse crossed before it armed (F = 8, D = 1, threshold 50,
+       x = 0, 10, 30, 45, 55, ...), so the hit was lost and a stale arming
+       later gave a false hit on noise.
+     - serious
+     - A crossing qualifies when the threshold is exceeded in the positive
+       lobe before it or in the negative lobe after it, up to window end.
+       Arming is cleared when the negative lobe ends.
+     - ``cfd``
+   * - Readout disabled in traffic stranded hits and an open frame, which
+       blocked lane A after the next enable.
+     - serious
+     - On disable the lanes finish complete windows, leave the sort, the
+       sorter drains, the open frame closes and the port empties the ring.
+       ``busy`` is high meanwhile, and a new enable is refused until it
+       falls.
+     - ``disable``
+   * - The reference ADC already stopped at the enable left the other three
+       lanes without a time base.
+     - serious
+     - If the reference times out before ``S`` is set, the next enabled lane
+       still in the sort becomes the reference.
+     - ``stopclk``
+   * - A readout enable or template access during BIST lost data or cleared
+       pointers in mid-frame.
+     - moderate
+     - While BIST runs, readout enables and template accesses are refused and
+       counted in REFUSED.
+     - ``bist``
+
+Open weaknesses
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - reason for no fix
+     - test or run
+   * - More than about six windows of one lane closing within 50 cycles make
+       the last wait so long that its first sample has left the W + 3 store.
+     - minor
+     - Such a window is dropped and counted. A deeper store costs 320
+       flip-flops per sample of depth, and the occupancy of the chip makes the
+       case rare.
+     - not yet tested
