@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage 4_pdn
+
+# An object query that finds nothing stops the stage, so that no constraint
+# of the SDC is lost silently.
+set queries {get_ports get_pins get_cells get_nets get_clocks}
+foreach command $queries {
+  rename ::$command ::sdc_$command
+  proc ::$command {args} [string map [list @ $command] {
+    set found [uplevel 1 [list ::sdc_@ {*}$args]]
+    if {[llength $found] == 0 && "-quiet" ni $args} {
+      error "constraint matches nothing: @ $args"
+    }
+    return $found
+  }]
+}
+read_sdc $::env(SDC)
+foreach command $queries {
+  rename ::$command {}
+  rename ::sdc_$command ::$command
+}
+
+source $rc_script
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+
+# first placement gives the registers their places for the chains
+global_placement -density $place_density -random_seed $place_seed
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+
+# The timing-driven placement leaves long paths, such as rst_n to the far
+# receivers, as chains of small buffers; a setup repair here brings them back
+# to a plain buffered wire before the clock tree.
+repair_timing -setup
+detailed_placement
+check_placement
+
+# supply pins of the cells added since the power grid
+global_connect
+
+save_stage 5_place
+
+# the netlist for the equivalence check, without the ring's bond pads and fillers
+write_verilog -remove_cells [concat $bondpad_master $io_fillers] [file join $out_dir 5_place.v]
+
+# reports
+set report [file join $out_dir 5_place.rpt]
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end > $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+check_setup -verbose -unconstrained_endpoints
+set constrained [check_setup -verbose -no_clock -generated_clocks -loops]
+
+global_route -allow_congestion -verbose
+
+if {!$constrained} {
+  error "the constraints leave registers unclocked, clocks unlinked or loops uncut"
+}

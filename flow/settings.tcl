@@ -1,0 +1,182 @@
+# kit views, from the kit's flow platform where it has them and from the kit
+# itself otherwise, the order in which sign-off reads them
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+proc kit_view {platform_file kit_file} {
+  if {[file exists $::kit_platform/$platform_file]} {
+    return $::kit_platform/$platform_file
+  }
+  return $::kit/$kit_file
+}
+set sram_masters {
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set tech_lef [kit_view lef/sg13g2_tech.lef sg13g2_stdcell/lef/sg13g2_tech.lef]
+set cell_lefs [list \
+  [kit_view lef/sg13g2_stdcell.lef sg13g2_stdcell/lef/sg13g2_stdcell.lef] \
+  [kit_view lef/sg13g2_io.lef sg13g2_io/lef/sg13g2_io.lef] \
+  $kit_platform/lef/bondpad_70x70.lef]
+foreach master $sram_masters {
+  lappend cell_lefs [kit_view lef/$master.lef sg13g2_sram/lef/$master.lef]
+}
+# the dummy i/o library comes last and gives only the corner cell
+set slow_libs [list \
+  [kit_view lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+  lappend slow_libs [kit_view lib/${master}_slow_1p08V_125C.lib sg13g2_sram/lib/${master}_slow_1p08V_125C.lib]
+}
+lappend slow_libs $kit/sg13g2_io/lib/sg13g2_io_dummy.lib
+set rc_script $kit_platform/setRC.tcl
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# runs repeat exactly only at a fixed thread count
+set threads 4
+
+# floorplan: pad ring
+set pad_width 80
+set corner_size 180
+# bond pad (70 um) and seal ring (70 um) outside the pad cells
+set ring_offset 140
+set bondpad_master bondpad_70x70
+set bondpad_offset {5 -70}
+set corner_master sg13g2_Corner
+# Supply pads break the contact spacing rule where they abut another pad, so
+# each has a 1 um filler on both sides.
+set supply_filler_width 1
+set io_fillers {
+  sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+  sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+set supply_kinds {vdd vss iovdd iovss}
+set power_net VDD
+set ground_net VSS
+set io_power_net IOVDD
+set io_ground_net IOVSS
+
+# pad order, south and north from west to east, east and west from south to
+# north; supply pads are taken by kind, in name order, from the edge's own
+set pads(south) {
+  adc_a_data[0] adc_a_data[1] adc_a_data[2] vdd adc_a_data[3] adc_a_data[4]
+  adc_a_clk adc_a_frame adc_a_data[5] iovdd adc_a_data[6] adc_a_data[7] vss
+  adc_a_data[8] adc_a_data[9]
+  adc_b_data[0] adc_b_data[1] vss adc_b_data[2] adc_b_data[3] iovss
+  adc_b_data[4] adc_b_clk adc_b_frame adc_b_data[5] adc_b_data[6] vdd
+  adc_b_data[7] adc_b_data[8] adc_b_data[9]
+}
+set pads(north) {
+  adc_c_data[0] adc_c_data[1] adc_c_data[2] vdd adc_c_data[3] adc_c_data[4]
+  adc_c_clk adc_c_frame adc_c_data[5] iovdd adc_c_data[6] adc_c_data[7] vss
+  adc_c_data[8] adc_c_data[9]
+  adc_d_data[0] adc_d_data[1] vss adc_d_data[2] adc_d_data[3] iovss
+  adc_d_data[4] adc_d_clk adc_d_frame adc_d_data[5] adc_d_data[6] vdd
+  adc_d_data[7] adc_d_data[8] adc_d_data[9]
+}
+set pads(east) {
+  iovdd iovss out_clk out_valid
+  out_data[11] out_data[10] out_data[9] out_data[8] out_data[7] out_data[6]
+  out_data[5] out_data[4] out_data[3] out_data[2] out_data[1] out_data[0]
+  iovss iovdd
+}
+set pads(west) {
+  vdd iovdd vss iovss vdd iovdd vss iovss
+  clk rst_n spi_sclk spi_cs_n spi_mosi spi_miso scan_en test_mode
+  bist_done bist_fail
+}
+
+# floorplan: core
+# the core ring lies between the pad ring and the rows
+set core_ring_space 35
+set tracks {
+  Metal1 0.48 0.42
+  Metal2 0.48 0.42
+  Metal3 0.48 0.42
+  Metal4 0.48 0.42
+  Metal5 0.48 0.42
+  TopMetal1 2.28 2.28
+  TopMetal2 4.0 4.0
+}
+
+# macros
+# escape strip between the core ring and each macro row, for the receivers
+# and the routes from the adc pads
+set strip_depth 80
+set macro_halo 40
+# channel between the two frame buffers, for the frame assembler and port
+set frame_channel 200
+set macro_rows(south) {
+  u_lane_a*u_tmpl*u_mem RM_IHPSG13_1P_256x32_c2_bm_bist
+  u_lane_a*u_hitbuf*u_mem RM_IHPSG13_1P_256x48_c2_bm_bist
+  u_lane_b*u_hitbuf*u_mem RM_IHPSG13_1P_256x48_c2_bm_bist
+  u_lane_b*u_tmpl*u_mem RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set macro_rows(north) {
+  u_lane_c*u_tmpl*u_mem RM_IHPSG13_1P_256x32_c2_bm_bist
+  u_lane_c*u_hitbuf*u_mem RM_IHPSG13_1P_256x48_c2_bm_bist
+  u_lane_d*u_hitbuf*u_mem RM_IHPSG13_1P_256x48_c2_bm_bist
+  u_lane_d*u_tmpl*u_mem RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set frame_buffers {
+  u_frame*u_ring_0*u_mem RM_IHPSG13_1P_256x64_c2_bm_bist
+  u_frame*u_ring_1*u_mem RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set macro_orients {R0 MX MY R180}
+set read_register_reach 50
+# receiver fences in the escape strips, centred on the lane's clock pad
+set receivers {
+  u_rx_a south adc_a_clk
+  u_rx_b south adc_b_clk
+  u_rx_c north adc_c_clk
+  u_rx_d north adc_d_clk
+}
+set receiver_fence_width 400
+
+# power grid
+set core_ring_layers {TopMetal1 TopMetal2}
+set core_ring_width 12
+set core_ring_spacing 5
+set core_ring_offset 3
+set rail_layer Metal1
+set rail_width 0.44
+set mesh_layers {TopMetal1 TopMetal2}
+set mesh_width 4
+# 40 rows, so that every memory has two straps of each net over it
+set mesh_pitch 151.2
+set mesh_offset 30
+set sram_strap_layer Metal5
+set sram_strap_width 2
+set sram_strap_pitch 20
+set sram_strap_offset 5
+
+# scan
+set scan_swap {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains 4
+set scan_in_ports {adc_a_data[0] adc_b_data[0] adc_c_data[0] adc_d_data[0]}
+set scan_out_ports {out_data[0] out_data[1] out_data[2] out_data[3]}
+set scan_enable_port scan_en
+set test_mode_port test_mode
+set lockup_master sg13g2_dllrq_1
+set scan_mux_master sg13g2_mux2_1
+set tie_high_master sg13g2_tiehi
+# first stages of synchronizers, never the last cell of a chain
+set sync_first_stage {*stage1*}
+set scan_strip_height 30
+
+# placement
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+set supply_layers {TopMetal1 TopMetal2}
+set place_density 0.60
+set place_seed 1
+set max_utilization 70
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
+set picture_width 1000
