@@ -1,0 +1,76 @@
+UNIT_DIR := build/unit
+UNIT_THREADS ?= 4
+UNIT_TESTS := latency merge_order
+UNIT_CASES := tests/cases/unit
+
+# kit models, compiled from the PDK in place
+UNIT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+UNIT_MODELS := $(foreach w,32 48 64,$(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x$(w)_c2_bm_bist.v) \
+	$(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(UNIT_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+UNIT_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j $(UNIT_THREADS)
+
+.PHONY: unit unit-build unit-cases unit-cases-check unit-negative
+
+unit-cases: tests/gen_unit_cases.py rtl/roc_pkg.sv
+	$(PYTHON) tests/gen_unit_cases.py --out $(UNIT_CASES)
+
+# the committed stimulus must be what the generator writes for this RTL
+unit-cases-check: tests/gen_unit_cases.py rtl/roc_pkg.sv
+	@mkdir -p $(UNIT_DIR)
+	rm -rf $(UNIT_DIR)/cases
+	$(PYTHON) tests/gen_unit_cases.py --out $(UNIT_DIR)/cases > /dev/null
+	diff -r $(UNIT_CASES) $(UNIT_DIR)/cases
+
+$(UNIT_DIR)/latency/Vlatency_tb: tests/latency_tb.sv $(RTL_FILES)
+	@mkdir -p $(@D)
+	$(UNIT_VERILATOR) --top-module latency_tb -Mdir $(@D) $(RTL_FILES) $(UNIT_MODELS) tests/latency_tb.sv \
+	  > $(@D)/build.log 2>&1 || { grep -E '%Error' $(@D)/build.log | head -20; exit 1; }
+
+$(UNIT_DIR)/merge_order/Vmerge_order_tb: tests/merge_order_tb.sv rtl/roc_pkg.sv rtl/roc_merge_node.sv rtl/roc_merge.sv
+	@mkdir -p $(@D)
+	$(UNIT_VERILATOR) --top-module merge_order_tb -Mdir $(@D) rtl/roc_pkg.sv rtl/roc_merge_node.sv \
+	  rtl/roc_merge.sv tests/merge_order_tb.sv \
+	  > $(@D)/build.log 2>&1 || { grep -E '%Error' $(@D)/build.log | head -20; exit 1; }
+
+unit-build: $(foreach t,$(UNIT_TESTS),$(UNIT_DIR)/$(t)/V$(t)_tb)
+
+# A run passes only with exit status 0 and TEST PASS as its last line. The time-out stops
+# a hung run, which then fails.
+UNIT_SECONDS := 20
+
+define unit_run
+start=$$(date +%s.%N); \
+status=0; \
+timeout $(UNIT_SECONDS) $(UNIT_DIR)/$(1)/V$(1)_tb $(2) > $(UNIT_DIR)/$(1)/$(3).log 2>&1 || status=$$?; \
+seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+last=$$(grep -v '^- ' $(UNIT_DIR)/$(1)/$(3).log | tail -1); \
+if [ $$status -eq 0 ] && [ "$$last" = "TEST PASS" ]; then verdict=PASS; else verdict=FAIL; fi;
+endef
+
+unit: unit-cases-check unit-build
+	@failed=0; \
+	for test in $(UNIT_TESTS); do \
+	  $(call unit_run,$${test},,run) \
+	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
+	  printf '%-4s %-12s %6.2f s\n' $$verdict $$test $$seconds; \
+	  grep -E '^(FIGURE|ERROR)' $(UNIT_DIR)/$$test/run.log | head -8 || true; \
+	done; \
+	test $$failed -eq 0
+
+# Each bad input must make its test fail with the given message: a latency bound of 20
+# cycles, and a model lane whose watermark is not delayed by its write-to-head latency.
+unit-negative: unit-build
+	@failed=0; \
+	for item in 'latency|+bound=20|latency .* above 20' 'merge_order|+early_lane=1|out of order'; do \
+	  test=$${item%%|*}; rest=$${item#*|}; args=$${rest%%|*}; pattern=$${rest#*|}; \
+	  $(call unit_run,$${test},$${args},negative) \
+	  if [ $$verdict = FAIL ] && grep -qE "^ERROR .*$$pattern" $(UNIT_DIR)/$$test/negative.log; then \
+	    result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-4s %-12s %-14s %6.2f s\n' $$result $$test "$$args" $$seconds; \
+	  grep -E '^ERROR' $(UNIT_DIR)/$$test/negative.log | head -3 || true; \
+	done; \
+	test $$failed -eq 0
