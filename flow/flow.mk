@@ -24,7 +24,7 @@ $(PNR_DIR)/$(1).odb: $(call stamp,pnr/$(1)) $(3)
 	@cat $(PNR_DIR)/$(1).time
 endef
 
-$(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(PNR_NETLIST)))
+$(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(PNR_NETLIST) $(CORNER_LIB)))
 $(eval $(call pnr_stage,2_macros,flow/macros.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_scan,flow/scan_swap.tcl,$(PNR_DIR)/2_macros.odb))
 $(eval $(call pnr_stage,4_pdn,flow/pdn.tcl,$(PNR_DIR)/3_scan.odb))

@@ -57,11 +57,29 @@ report_tns
 report_checks -path_delay max -group_path_count 10 -format end > $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Every endpoint must be constrained. The forwarded clock's own port is the
+# source of the generated clock out_clk and has no data check by nature.
+sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
+set unconstrained_text [sta::redirect_string_end]
+puts $unconstrained_text
+set clock_ports {out_clk}
+set unconstrained {}
+foreach line [split $unconstrained_text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning*" $name] || $name in $clock_ports} {
+    continue
+  }
+  lappend unconstrained $name
+}
 set constrained [check_setup -verbose -no_clock -generated_clocks -loops]
 
 global_route -allow_congestion -verbose
 
+if {[llength $unconstrained] > 0} {
+  error "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
+}
 if {!$constrained} {
   error "the constraints leave registers unclocked, clocks unlinked or loops uncut"
 }

@@ -108,7 +108,7 @@ proc buffer_tree {net master fanout prefix} {
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
       set buffer [new_inst $master ${prefix}_${level}_$index $x $y]
-      set output [new_net ${prefix}_${level}_$index]
+      set output [new_net ${prefix}_net_${level}_$index]
       [$buffer findITerm X] connect $output
       foreach item $group {
         set iterm [lindex $item 0]
@@ -261,7 +261,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$latch findITerm RESET_B] connect $high
       [$latch findITerm D] connect $previous
       [$latch findITerm GATE_N] connect [[[lindex $previous_flop 0] findITerm CLK] getNet]
-      set previous [new_net $name]
+      set previous [new_net ${name}_q]
       [$latch findITerm Q] connect $previous
       puts $chain_file "$chain $position lockup $name"
       incr position

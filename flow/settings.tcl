@@ -21,14 +21,15 @@ set cell_lefs [list \
 foreach master $sram_masters {
   lappend cell_lefs [kit_view lef/$master.lef sg13g2_sram/lef/$master.lef]
 }
-# the dummy i/o library comes last and gives only the corner cell
+# the corner cell comes last, from a library that make cuts out of the kit's
+# dummy i/o library, whose other cells carry placeholder delays
 set slow_libs [list \
   [kit_view lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
 foreach master $sram_masters {
   lappend slow_libs [kit_view lib/${master}_slow_1p08V_125C.lib sg13g2_sram/lib/${master}_slow_1p08V_125C.lib]
 }
-lappend slow_libs $kit/sg13g2_io/lib/sg13g2_io_dummy.lib
+lappend slow_libs build/kit/sg13g2_io_corner.lib
 set rc_script $kit_platform/setRC.tcl
 set site CoreSite
 set row_height 3.78
