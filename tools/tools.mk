@@ -1,0 +1,70 @@
+SYNTH = gatesyn
+PNR = laypnr
+OPENROAD = openroad
+SIM = poppy
+EQUIV = eqcheck
+
+THREADS ?= 4
+TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(EQUIV); do $$tool --version 2>&1 | head -1; done; $(SIM) --version 2>&1 | head -1)
+
+# synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_ENV = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" \
+	SYNTH_RTL="$(SYNTH_RTL)" SYNTH_RTL_DIRS="$(RTL_DIRS)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff
+
+$(eval $(call stamp_rule,$(SYNTH_DIR:build/%=%),$(SYNTH_RTL) $(RTL_LIBRARY) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(THREADS)))
+
+$(SYNTH_NETLIST): $(call stamp,$(SYNTH_DIR:build/%=%)) $(CORNER_LIB)
+	@rm -rf $(SYNTH_DIR)/stages
+	@echo "synthesis of $(TOP) into $(SYNTH_DIR)"
+	@$(SYNTH_ENV) $(SYNTH) tools/synth.tcl netlist > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@! grep 'SDC-002' $(SYNTH_DIR)/synth.log || { echo "a constraint failed in synthesis"; exit 1; }
+	@echo "count by unit"
+	@$(SYNTH_ENV) $(SYNTH) tools/synth.tcl units > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/units.txt
+
+synth: $(SYNTH_NETLIST)
+
+# Equivalence check against the RTL. The checker refuses inputs reached through a link and inputs
+# in its own folder, so each job runs in the real folder behind build/ with its inputs in in/.
+EQUIV_CLOCKS := clk adc_a_clk adc_b_clk adc_c_clk adc_d_clk
+EQUIV_WALL_S ?= 1800
+
+# $(call equiv_job,NAME,NETLIST)
+define equiv_job
+$(eval $(call stamp_rule,equiv/$(1),$(RTL_FILES) $(RTL_LIBRARY) $(2) tools/equiv.yaml tools/equiv_pads.awk tools/tools.mk,$(TOOL_VERSIONS)))
+
+build/equiv/$(1)/pass: $(call stamp,equiv/$(1)) $(2) $(CORNER_LIB)
+	rm -rf $$(@D)/in $$(@D)/pass $$(@D)/eqcheck.log $$(@D)/report.json
+	mkdir -p $$(@D)/in
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --ignore-assertions \
+	  $(foreach dir,$(RTL_DIRS),-y $(dir)) --findings $$(@D)/in/ref.found -o $$(@D)/in/ref.v $(RTL_FILES) > $$(@D)/ref.log 2>&1 \
+	  || { tail -20 $$(@D)/ref.log; exit 1; }
+	# an x or an undriven net of the RTL may take any value in the netlist
+	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $$(@D)/in/ref.found; then echo dont_care; else echo free; fi > $$(@D)/golden_x
+	awk -f tools/equiv_pads.awk $$(@D)/in/ref.v > $$(@D)/in/ref_pads.v
+	mv $$(@D)/in/ref_pads.v $$(@D)/in/ref.v
+	awk -f tools/equiv_pads.awk $(2) > $$(@D)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $$(@D)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' -e 's|@WALL@|$(EQUIV_WALL_S)|g' -e "s|@GOLDEN_X@|$$$$(cat $$(@D)/golden_x)|" \
+	  -e "s|@LIBS@|$(foreach lib,$(abspath $(SLOW_LIBS)),'$(lib)',)|; s|,]|]|" \
+	  -e "s|@CLOCKS@|$(foreach clock,$(EQUIV_CLOCKS),'$(clock)',)|; s|,]|]|" tools/equiv.yaml > $$(@D)/job.yaml
+	cd "$$$$(readlink -f $$(@D))" && $(EQUIV) --config job.yaml > run.log 2>&1 \
+	  || { status=$$$$?; tail -30 run.log; echo "equivalence check $(1) ended with exit $$$$status"; exit 1; }
+	tail -5 $$(@D)/run.log
+	touch $$@
+endef
+
+$(eval $(call equiv_job,synth,$(SYNTH_NETLIST)))
+$(eval $(call equiv_job,placed,$(PLACED_NETLIST)))
+
+equiv: build/equiv/synth/pass
+
+equiv-placed: build/equiv/placed/pass
+
+# Own sign-off checks: a four-state run of a bench, compiled and run at once.
+# $(call four_state_sim,TOP,FILES) for RTL, $(call four_state_sim,TOP,FILES,netlist) for a
+# netlist on the kit's cell models, whose timing is left out.
+four_state_sim = $(SIM) sim --top $(1) --seed 1 -DFUNCTIONAL $(if $(3),-nospecify) $(2)
