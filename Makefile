@@ -1,0 +1,119 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+TOP := roc_chip
+CONFIG := signoff/roc.toml
+
+# build/ may point at a cache folder that a new machine lacks
+$(shell test -L build && mkdir -p "$$(readlink build)")
+
+# Design sources. Modules that design.json does not list are looked up in the folders of those it
+# lists, as the sign-off command does, so those files are inputs too.
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_DIRS = $(sort $(dir $(RTL_FILES)))
+RTL_LIBRARY = $(filter-out $(RTL_FILES),$(wildcard $(addsuffix *.sv,$(RTL_DIRS))))
+SDC_FUNC := constraints/roc_func.sdc
+SDC_SHIFT := constraints/roc_shift.sdc
+SDC_BIST := constraints/roc_bist.sdc
+SDC_PARTS := constraints/roc_common.sdc constraints/roc_adc.sdc constraints/roc_io.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST) $(SDC_PARTS)
+
+# kit views at the slow corner, standard cells first because they set the units
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CORNER_LIB := build/kit/sg13g2_io_corner.lib
+MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
+	$(CORNER_LIB)
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
+	$(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+
+# Content-hash stamps. A stage depends on $(call stamp,NAME) in place of its input files, and
+# $(eval $(call stamp_rule,NAME,FILES,SETTINGS)) writes build/NAME/inputs.sha256 on every make
+# call but replaces it only when the content of FILES or the SETTINGS text has changed, so the
+# stage reruns on a change of content and not on a new date. NAME may hold a slash.
+stamp = build/$(1)/inputs.sha256
+define stamp_rule
+$(call stamp,$(1)): FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); printf '%s\n' $(foreach s,$(3),'$(s)'); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+$(CORNER_LIB): signoff/corner_lib.py
+	@mkdir -p $(@D)
+	$(PYTHON) signoff/corner_lib.py $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib $@
+
+FORCE:
+.PHONY: FORCE synth equiv equiv-placed place early check signoff validate \
+	check-validate check-bench check-place check-floorplan check-equiv-placed check-early
+
+# synthesis folder, or a trial at another fit window depth (make synth WINDOW=4)
+ifdef WINDOW
+SYNTH_DIR := build/synth/w$(WINDOW)
+SYNTH_RTL := $(patsubst %/roc_pkg.sv,$(SYNTH_DIR)/roc_pkg.sv,$(RTL_FILES))
+$(SYNTH_DIR)/roc_pkg.sv: $(filter %/roc_pkg.sv,$(RTL_FILES))
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int WINDOW = )[0-9]+;/\1$(WINDOW);/' $< > $@
+	grep -q 'WINDOW = $(WINDOW);' $@
+$(call stamp,synth/w$(WINDOW)): $(SYNTH_DIR)/roc_pkg.sv
+else
+SYNTH_DIR := build/synth
+SYNTH_RTL := $(RTL_FILES)
+endif
+
+# placed layout, written by the flow
+PLACED_DEF ?= build/pnr/roc_placed.def
+PLACED_NETLIST ?= build/pnr/roc_placed.v
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/tb.mk
+-include tests/tests.mk
+
+place: $(PLACED_DEF)
+
+# sign-off
+SIGNOFF_JOBS ?= 4
+
+validate: $(CORNER_LIB)
+	signoff validate $(CONFIG)
+
+early: $(PLACED_DEF) $(CORNER_LIB)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
+
+signoff: $(CORNER_LIB)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+
+# CI set, each check run on its own so that one failure does not hide the others
+CHECKS := check-validate check-bench check-place check-floorplan check-equiv-placed check-early
+
+check-validate: validate
+
+CI_SIGNOFF ?= lock,design,bench
+
+check-bench: $(CORNER_LIB)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF) --out build/signoff/ci
+
+check-place: place
+
+check-equiv-placed: equiv-placed
+
+check-early: early
+
+check:
+	@mkdir -p build/check; : > build/check/results.txt; \
+	for name in $(CHECKS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$name > build/check/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; tail -15 build/check/$$name.log; fi; \
+	  echo "$$verdict $$name $$((SECONDS - start)) s" | tee -a build/check/results.txt; \
+	done
+	@passed=$$(grep -c '^PASS' build/check/results.txt || true); \
+	failed=$$(grep -c '^FAIL' build/check/results.txt || true); \
+	echo "$$passed passed, $$failed failed"; \
+	test "$$failed" -eq 0
