@@ -51,7 +51,7 @@ $(CORNER_LIB): signoff/corner_lib.py
 
 FORCE:
 .PHONY: FORCE synth equiv equiv-placed place early check signoff validate \
-	check-validate check-bench check-place check-floorplan check-equiv-placed check-early
+	check-validate check-cases check-unit check-bench check-place check-floorplan check-equiv-placed check-early
 
 # synthesis folder, or a trial at another fit window depth (make synth WINDOW=4)
 ifdef WINDOW
@@ -91,29 +91,38 @@ signoff: $(CORNER_LIB)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 # CI set, each check run on its own so that one failure does not hide the others
-CHECKS := check-validate check-bench check-place check-floorplan check-equiv-placed check-early
+CHECKS := check-validate check-cases check-unit check-bench check-place check-floorplan check-equiv-placed check-early
 
 check-validate: validate
 
-CI_SIGNOFF ?= lock,design,bench
+CI_SIGNOFF ?= lock,design,bench,mutants
 
 check-bench: $(CORNER_LIB)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF) --out build/signoff/ci
 
 check-place: place
 
+check-cases: cases-check unit-cases-check
+
+check-unit: unit unit-negative
+
 check-equiv-placed: equiv-placed
 
 check-early: early
 
-check:
+# The bench with its mutants is the longest check, so it runs beside the others.
+CHECKS_SIDE := check-bench
+CHECKS_MAIN := $(filter-out $(CHECKS_SIDE),$(CHECKS))
+run_check = start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $(1) > build/check/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; tail -15 build/check/$(1).log; fi; \
+	  echo "$$verdict $(1) $$((SECONDS - start)) s" | tee -a build/check/results.txt
+
+check: $(CORNER_LIB)
 	@mkdir -p build/check; : > build/check/results.txt; \
-	for name in $(CHECKS); do \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$name > build/check/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; tail -15 build/check/$$name.log; fi; \
-	  echo "$$verdict $$name $$((SECONDS - start)) s" | tee -a build/check/results.txt; \
-	done
+	( $(foreach name,$(CHECKS_SIDE),$(call run_check,$(name));) ) & side=$$!; \
+	$(foreach name,$(CHECKS_MAIN),$(call run_check,$(name));) \
+	wait $$side
 	@passed=$$(grep -c '^PASS' build/check/results.txt || true); \
 	failed=$$(grep -c '^FAIL' build/check/results.txt || true); \
 	echo "$$passed passed, $$failed failed"; \
-	test "$$failed" -eq 0
+	test "$$failed" -eq 0 && test "$$((passed + failed))" -eq $(words $(CHECKS))

@@ -188,3 +188,11 @@ Open weaknesses
        flip-flops per sample of depth, and the occupancy of the chip makes the
        case rare.
      - not yet tested
+   * - Lanes set to different window offsets (lanes A, C and D at P = 2, lane
+       B at P = 0) hold a hit of lane A for up to 37 cycles, over the bound of
+       32, because lane B's watermark ``C - W + P + 1`` is lower.
+     - minor
+     - The bound is stated for equal ``P`` on all lanes. The frame boundary
+       waits for the same samples, so no hit becomes late.
+     - latency unit test with equal ``P``; the unequal case was run once and
+       is not in the test

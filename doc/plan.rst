@@ -386,8 +386,12 @@ sorter, the plan allows W + 18 cycles without contention.
    * - total
      - W + 18
 
-The bound of 32 cycles holds up to W = 14, and frames close 32 cycles after
-their boundary.
+The bound of 32 cycles holds up to W = 14 when every enabled lane has the same
+window offset ``P``, and frames close 32 cycles after their boundary. A lane with
+a smaller ``P`` publishes a lower watermark (``C - W + P + 1``), so a hit of a
+lane with a larger ``P`` waits until the other lane has read one more sample
+time, and its latency can reach about 37 cycles. The frame boundary waits for
+the same samples, so such hits are not late.
 
 Memories
 --------
