@@ -25,6 +25,25 @@ source $rc_script
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
+# While the clocks are ideal, the forwarded clock lacks the delay of its own
+# output pad, which the data through the same pad cell has. For placement,
+# repair and the reports of this stage, that delay into the board load is the
+# clock's source latency. The stages from the clock tree on time it propagated.
+set out_clk_pad [get_cells -hierarchical u_pad_out_clk*]
+sta::redirect_string_begin
+report_dcalc -from [get_pins -of_objects $out_clk_pad -filter "name == c2p"] \
+  -to [get_pins -of_objects $out_clk_pad -filter "name == pad"] -max
+set dcalc [sta::redirect_string_end]
+set pad_delay 0
+foreach {match value} [regexp -all -inline {Delay = ([0-9.]+)} $dcalc] {
+  set pad_delay [expr {max($pad_delay, $value)}]
+}
+if {$pad_delay <= 0} {
+  error "no delay found for the out_clk pad"
+}
+puts "out_clk pad delay $pad_delay ns, taken as its source latency"
+set_clock_latency -source $pad_delay [get_clocks out_clk]
+
 # first placement gives the registers their places for the chains
 global_placement -density $place_density -random_seed $place_seed
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -51,6 +70,7 @@ write_verilog -remove_cells [concat $bondpad_master $io_fillers] [file join $out
 # reports
 set report [file join $out_dir 5_place.rpt]
 estimate_parasitics -placement
+
 report_design_area
 report_worst_slack -max
 report_tns
