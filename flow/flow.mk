@@ -53,3 +53,142 @@ check-floorplan: $(PLACED_DEF) $(PNR_DIR)/scan_chains.txt
 	grep -E '^(ok|FAIL)|passed' $(PNR_DIR)/check_floorplan.log
 
 .PHONY: place check-floorplan $(addprefix pnr-,$(PNR_STAGES))
+
+# stages behind placement, timed in every mode
+ROUTE_STAGES := 6_cts 7_groute 8_droute 9_finish
+# the router's own settings, kept with the tools
+ROUTE_HOOKS := tools/hooks
+ROUTE_COMMON := flow/timing.tcl $(SDC_FILES) $(wildcard $(ROUTE_HOOKS)/*.tcl)
+PNR_ENV += MODE_SDCS="func:$(SDC_FUNC) shift:$(SDC_SHIFT) bist:$(SDC_BIST)" HOOKS=$(ROUTE_HOOKS)
+
+$(eval $(call pnr_stage,6_cts,flow/cts.tcl,$(PNR_DIR)/5_place.odb $(ROUTE_COMMON)))
+$(eval $(call pnr_stage,7_groute,flow/route_global.tcl,$(PNR_DIR)/6_cts.odb $(ROUTE_COMMON)))
+$(eval $(call pnr_stage,8_droute,flow/route_detail.tcl,$(PNR_DIR)/7_groute.odb $(ROUTE_COMMON)))
+$(eval $(call pnr_stage,9_finish,flow/finish.tcl,$(PNR_DIR)/8_droute.odb $(ROUTE_COMMON)))
+
+ROUTED_DEF ?= $(PNR_DIR)/roc_routed.def
+ROUTED_NETLIST ?= $(PNR_DIR)/roc_routed.v
+
+$(ROUTED_DEF) $(ROUTED_NETLIST) $(PNR_DIR)/9_finish.spef &: $(PNR_DIR)/9_finish.odb
+	cp $(PNR_DIR)/9_finish.def $(ROUTED_DEF)
+	cp $(PNR_DIR)/9_finish.v $(ROUTED_NETLIST)
+	test -s $(PNR_DIR)/9_finish.spef && touch $(PNR_DIR)/9_finish.spef
+
+# Capacitance of each corner against the extraction rules' own, as sign-off
+# scales it; resistance stays.
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1.0
+SPEF_SCALE_fast := 0.88
+.SECONDARY: $(foreach corner,slow typ fast,$(PNR_DIR)/9_finish_$(corner).spef)
+$(PNR_DIR)/9_finish_%.spef: $(PNR_DIR)/9_finish.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@
+
+$(PNR_DIR)/9_finish.png: $(ROUTED_DEF) flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE=$@ \
+	  $(openroad_tool) -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/picture_routed.log; exit 1; }
+	test -s $@
+
+route: $(ROUTED_DEF) $(ROUTED_NETLIST) $(PNR_DIR)/9_finish.png
+
+$(addprefix pnr-,$(ROUTE_STAGES)): pnr-%: $(PNR_DIR)/%.odb
+
+# The routed chip: no marker of the router's own check, and timing one corner
+# a session in every mode; it fails on negative slack and on a clock tree over
+# the specification's limits.
+check-route: $(foreach corner,slow fast,$(PNR_DIR)/9_finish_$(corner).spef)
+	@test -f $(PNR_DIR)/8_droute_drc.rpt
+	@markers=$$(grep -c '^violation type:' $(PNR_DIR)/8_droute_drc.rpt || true); \
+	  echo "router check: $$markers markers"; test "$$markers" -eq 0
+	@failed=; for corner in slow fast; do \
+	  status=0; $(PNR_ENV) CORNER=$$corner SPEF=$(PNR_DIR)/9_finish_$$corner.spef \
+	    $(pnr_tool) -exit flow/timing_report.tcl > $(PNR_DIR)/9_timing_$$corner.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|ok)' $(PNR_DIR)/9_timing_$$corner.log || tail -5 $(PNR_DIR)/9_timing_$$corner.log; \
+	  test $$status -eq 0 || failed=1; \
+	done; test -z "$$failed"
+
+.PHONY: route check-route $(addprefix pnr-,$(ROUTE_STAGES))
+
+# GDS: the routed DEF with the kit's cells, a seal ring round the die and
+# fill, by KLayout
+FINAL_DIR := build/final
+FINAL_GDS := $(FINAL_DIR)/roc_chip.gds
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_SCRIPTS := $(KLAYOUT_KIT)/tech/scripts
+KLAYOUT_KIT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT)
+GDS_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs]' | tclsh)
+GDS_CELLS := $(shell echo 'source flow/settings.tcl; puts $$cell_layouts' | tclsh)
+GDS_MAP := $(shell echo 'source flow/settings.tcl; puts $$layer_map' | tclsh)
+
+# The seal ring's cell takes its width along y, so the die's width and height
+# go in swapped; the bounding box of the result must equal the die.
+$(FINAL_DIR)/sealring.gds: $(PNR_DIR)/1_floorplan.rpt
+	@mkdir -p $(@D)
+	read -r _ width _ height _ < <(grep -m1 '^die ' $<); \
+	  $(KLAYOUT_KIT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/sealring.py \
+	    -rd width=$$height -rd height=$$width -rd output=$(abspath $@) > $(FINAL_DIR)/sealring.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/sealring.log; exit 1; }; \
+	  $(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); box = layout.top_cell().dbbox(); \
+	    sys.exit(0 if abs(box.width() - float(sys.argv[2])) < 0.01 and abs(box.height() - float(sys.argv[3])) < 0.01 else f"seal ring {box}")' \
+	    $@ $$width $$height
+
+$(FINAL_DIR)/roc_chip_unfilled.gds: $(ROUTED_DEF) $(FINAL_DIR)/sealring.gds flow/gds.py flow/settings.tcl
+	@mkdir -p $(@D)
+	klayout -b -r flow/gds.py -rd def_file=$(ROUTED_DEF) -rd top=$(TOP) \
+	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd map_file=$(GDS_MAP) \
+	  -rd seal=$(FINAL_DIR)/sealring.gds -rd out=$@ > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	tail -1 $(FINAL_DIR)/gds.log
+
+# The kit's fill script takes TopMetal1 and TopMetal2. Its Activ and GatPoly
+# step had not ended after half an hour on a die of this size, and its 1 um
+# squares left Metal3 to Metal5 under their density, so flow/fill.py tiles
+# those layers in the room that the cells and wires leave.
+$(FINAL_DIR)/roc_chip_topmetal.gds: $(FINAL_DIR)/roc_chip_unfilled.gds
+	$(KLAYOUT_KIT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/filler.py \
+	  -rd output_file=$(abspath $@) -rd no_activ -rd no_metal $(abspath $<) > $(FINAL_DIR)/fill_topmetal.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/fill_topmetal.log; exit 1; }
+	test -s $@
+
+$(FINAL_GDS): $(FINAL_DIR)/roc_chip_topmetal.gds flow/fill.py
+	klayout -b -r flow/fill.py -rd input_file=$< -rd output_file=$@ -rd top=$(TOP) -rd seal_cell=sealring_top \
+	  > $(FINAL_DIR)/fill.log 2>&1 || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
+	tail -1 $(FINAL_DIR)/fill.log
+
+gds: $(FINAL_GDS)
+
+.PHONY: gds
+
+# hand-off views: GDS, routed DEF, LEF, netlist, Liberty and SPEF at each
+# corner, the constraints of each mode
+VIEWS_DIR := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_ENV = $(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" TOP=$(TOP)
+
+$(VIEWS_DIR)/roc_chip_%.lib: $(PNR_DIR)/9_finish.odb $(PNR_DIR)/9_finish_%.spef flow/views.tcl flow/timing.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) CORNER=$* SPEF=$(PNR_DIR)/9_finish_$*.spef $(pnr_tool) -exit flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/views_$*.log; exit 1; }
+	test -s $@
+
+$(VIEWS_DIR)/roc_chip.lef $(VIEWS_DIR)/roc_chip.v $(foreach mode,func shift bist,$(VIEWS_DIR)/roc_chip_$(mode).sdc): $(VIEWS_DIR)/roc_chip_$(firstword $(VIEW_CORNERS)).lib
+	test -s $@
+
+$(VIEWS_DIR)/roc_chip_%.spef: $(PNR_DIR)/9_finish_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/roc_chip.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/roc_chip.def: $(ROUTED_DEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(addprefix $(VIEWS_DIR)/roc_chip,.gds .def .lef .v _func.sdc _shift.sdc _bist.sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/roc_chip_$(corner).lib $(VIEWS_DIR)/roc_chip_$(corner).spef)
+	ls $(VIEWS_DIR)
+
+.PHONY: views

@@ -21,15 +21,26 @@ set cell_lefs [list \
 foreach master $sram_masters {
   lappend cell_lefs [kit_view lef/$master.lef sg13g2_sram/lef/$master.lef]
 }
-# the corner cell comes last, from a library that make cuts out of the kit's
-# dummy i/o library, whose other cells carry placeholder delays
-set slow_libs [list \
-  [kit_view lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
-  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
-foreach master $sram_masters {
-  lappend slow_libs [kit_view lib/${master}_slow_1p08V_125C.lib sg13g2_sram/lib/${master}_slow_1p08V_125C.lib]
+# Liberty by corner: standard cells, i/o cells and memories. The dummy i/o
+# library comes last and gives only the corner cell, taken from the kit's dummy
+# library by make (build/kit), whose other cells carry placeholder delays.
+set corner_conditions {
+  slow {1p08V_125C 1p08V_3p0V_125C 1p08V_125C}
+  typ {1p20V_25C 1p2V_3p3V_25C 1p20V_25C}
+  fast {1p32V_m40C 1p32V_3p6V_m40C 1p32V_m55C}
 }
-lappend slow_libs build/kit/sg13g2_io_corner.lib
+foreach {corner conditions} $corner_conditions {
+  lassign $conditions cells io memories
+  set libs [list \
+    [kit_view lib/sg13g2_stdcell_${corner}_$cells.lib sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_$cells.lib] \
+    $kit/sg13g2_io/lib/sg13g2_io_${corner}_$io.lib]
+  foreach master $sram_masters {
+    lappend libs [kit_view lib/${master}_${corner}_$memories.lib sg13g2_sram/lib/${master}_${corner}_$memories.lib]
+  }
+  lappend libs build/kit/sg13g2_io_corner.lib
+  set corner_libs($corner) $libs
+}
+set slow_libs $corner_libs(slow)
 set rc_script $kit_platform/setRC.tcl
 set site CoreSite
 set row_height 3.78
@@ -181,3 +192,77 @@ set place_seed 1
 set max_utilization 70
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 set picture_width 1000
+
+# timing, in every stage from the clock tree on; repairs take these modes
+set timing_corners {slow fast}
+set repair_modes {func shift}
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_max_skew 0.3
+# root buffers from the clk pad toward the centre of the core, one a step
+set trunk_master sg13g2_buf_16
+set trunk_buffers 1
+set trunk_step 230
+set root_gates {
+  u_core.u_clkrst.u_lane_gate_0.u_cell
+  u_core.u_clkrst.u_lane_gate_1.u_cell
+  u_core.u_clkrst.u_lane_gate_2.u_cell
+  u_core.u_clkrst.u_lane_gate_3.u_cell
+  u_core.u_clkrst.u_back_gate.u_cell
+}
+# Test clock muxes, their test input and where it takes clk after the tree:
+# the end of the trunk, or the clock input of a root gate. The adc muxes take
+# the trunk, so that in shift the receivers are clocked early enough for the
+# hold of rst_n, a scan input there, within its bound in the functional mode.
+set test_clock_muxes {
+  u_core.u_clkrst.u_adc_mux_0.u_cell A1 trunk
+  u_core.u_clkrst.u_adc_mux_1.u_cell A1 trunk
+  u_core.u_clkrst.u_adc_mux_2.u_cell A1 trunk
+  u_core.u_clkrst.u_adc_mux_3.u_cell A1 trunk
+  u_core.u_frame.u_out_mux.u_cell A1 u_core.u_clkrst.u_back_gate.u_cell
+}
+# the mux input behind the clock divider, and the cell that parts its data loads off
+set divided_clock_pin {u_core.u_frame.u_out_mux.u_cell A0}
+set divider_data_buffer sg13g2_buf_1
+# hold into the memories needs more than the uncertainty
+set hold_margin 0.1
+
+# global route
+# Crowding Metal2 slows detailed routing most, so it keeps the most room,
+# but the vertical routes from the escape strips pass only the gaps between
+# the macros, on Metal2 and Metal4, and overflow there above 0.35.
+set layer_adjustments {Metal2 0.35 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+# Setup reads worse after extraction than on global routes on the long
+# paths from rst_n to the receivers, so the repair keeps more in hand.
+set setup_margin 0.2
+
+# detailed route
+# Detailed routing repeats exactly at a fixed thread count too.
+set route_threads 8
+set route_time_limit 5400
+# gap between a cell rail's end and a macro, in the halo
+set rail_clearance 1.0
+# filler cells only: the kit's decap cells break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# finish
+set rcx_rules $kit_platform/IHP_rcx_patterns.rules
+# clock tree limits of the specification, at the slow corner
+set clock_insertion_limit 3.5
+set clock_skew_limit 0.7
+set report_modes {func shift bist}
+
+# gds: the kit's drawn cells, the same views as the LEF files above
+set cell_layouts [list \
+  [kit_view gds/sg13g2_stdcell.gds sg13g2_stdcell/gds/sg13g2_stdcell.gds] \
+  [kit_view gds/sg13g2_io.gds sg13g2_io/gds/sg13g2_io.gds] \
+  $kit_platform/gds/bondpad_70x70.gds]
+foreach master $sram_masters {
+  lappend cell_layouts [kit_view gds/$master.gds sg13g2_sram/gds/$master.gds]
+}
+set layer_map $kit_platform/sg13g2.map

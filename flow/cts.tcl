@@ -1,0 +1,169 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+load_views 5_place
+read_modes func
+source $rc_script
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+set block [ord::get_db_block]
+run_hook repair
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# every root gate at the centre of the registers and macros behind it
+foreach name $root_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "root gate $name is missing"
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $gate setPlacementStatus PLACED
+  puts [format "root gate %s at (%.1f %.1f) for %d sinks" $name [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]] $count]
+}
+
+# The divider's output reaches the divided clock and the forwarded clock
+# through buffers and inverters, and also feeds logic and a scan input. Those
+# data loads are parted off behind a buffer of their own, so that the tree
+# leaves them alone and hold repair can delay them: the divider is clocked
+# early to keep the divided clock's insertion short.
+lassign $divided_clock_pin name pin
+set net [[[$block findInst $name] findITerm $pin] getNet]
+set inversions 0
+while {1} {
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set cell [$driver getInst]
+  if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName] -> kind]} {
+    break
+  }
+  if {$kind eq "inv"} {
+    incr inversions
+  }
+  set net [[$cell findITerm A] getNet]
+}
+if {[$cell findITerm CLK] eq "NULL"} {
+  error "no divider register behind $name/$pin"
+}
+puts "divider [$cell getName]"
+set queue [list [[$cell findITerm Q] getNet]]
+set parted 0
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set data {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      lappend queue [[$load findITerm [expr {[string match *buf* $master] ? "X" : "Y"}]] getNet]
+    } elseif {[$load getName] ne $name && ![string match sg13g2_IOPad* $master]} {
+      lappend data [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $data] > 0} {
+    insert_buffer -buffer_cell $divider_data_buffer -load_pins $data \
+      -buffer_name divider_data -net_name divider_data
+    incr parted [llength $data]
+  }
+}
+puts "divider: $parted data loads parted off"
+
+# The buffers and inverters that placement left between the divider and the
+# divided clock's mux add to its insertion, so an even chain is bypassed.
+if {$inversions % 2 == 0} {
+  set iterm [[$block findInst $name] findITerm $pin]
+  $iterm disconnect
+  $iterm connect [[$cell findITerm Q] getNet]
+  puts "divider: $name/$pin on the divider output, past $inversions inverters"
+}
+
+# Root buffers on the way from the clk pad to the centre of the core. Left
+# to itself the tree builder puts its first buffer more than 1,000 um from the
+# pad, on an unbuffered wire. Each buffer goes in right behind the pad, so the
+# one farthest from it comes first.
+set pad_net [[[pad_inst clk] findITerm p2c] getNet]
+set core [$block getCoreArea]
+lassign [centre [pad_inst clk]] start_x start_y
+set end_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set end_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set length [expr {hypot($end_x - $start_x, $end_y - $start_y)}]
+set trunk {}
+for {set step $trunk_buffers} {$step >= 1} {incr step -1} {
+  set share [expr {$step * [dbu $trunk_step] / $length}]
+  set x [um [expr {round($start_x + $share * ($end_x - $start_x))}]]
+  set y [um [expr {round($start_y + $share * ($end_y - $start_y))}]]
+  lappend trunk [insert_buffer -buffer_cell $trunk_master -net $pad_net -location [list $x $y] \
+    -buffer_name clk_trunk -net_name clk_trunk]
+}
+foreach buffer $trunk {
+  set_dont_touch $buffer
+}
+puts "trunk: [llength $trunk] buffers, [format %.0f [expr {$trunk_buffers * $trunk_step}]] um toward the centre"
+detailed_placement
+
+# The tree builder follows clk through the test input of each test clock mux
+# and would balance the adc and output registers as sinks of clk. The input
+# is taken off for the build and joined to the clk tree afterwards.
+foreach {name pin source} $test_clock_muxes {
+  [[$block findInst $name] findITerm $pin] disconnect
+}
+clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+  -max_skew $cts_max_skew -no_gate_clones
+foreach {name pin source} $test_clock_muxes {
+  if {$source eq "trunk"} {
+    set net [[[$block findInst [get_name [lindex $trunk 0]]] findITerm X] getNet]
+  } else {
+    set net [[[$block findInst $source] findITerm CLK] getNet]
+  }
+  [[$block findInst $name] findITerm $pin] connect $net
+  puts "$name/$pin on [$net getName]"
+}
+report_cts -out_file [file join $out_dir 6_cts_tree.rpt]
+
+# the constraints again, now on the built tree, and the shift mode, whose
+# divided clock on the divider register the tree builder cannot take
+set ::clock_tree_built 1
+read_modes $repair_modes
+estimate_parasitics -placement
+puts "after the tree\n[timing_summary]"
+
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+puts "after repair\n[timing_summary]"
+
+save_stage 6_cts
+
+# reports
+set report [open [file join $out_dir 6_cts.rpt] w]
+estimate_parasitics -placement
+puts $report [timing_summary]
+foreach corner $timing_corners {
+  puts $report "\nclock arrival at the $corner corner (ns)\n[clock_summary func_$corner]"
+}
+close $report
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end >> [file join $out_dir 6_cts.rpt]
+report_checks -path_delay min -group_path_count 5 -format end >> [file join $out_dir 6_cts.rpt]
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> [file join $out_dir 6_cts.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> [file join $out_dir 6_cts.rpt]

@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+# One corner a session: with several loaded, a timing model takes the slow
+# corner's clock to output for the fast one too.
+set corner $::env(CORNER)
+set views_dir $::env(VIEWS_DIR)
+set timing_corners [list $corner]
+load_views 9_finish
+set ::clock_tree_built 1
+read_modes $report_modes
+read_spef $::env(SPEF)
+file mkdir $views_dir
+
+set_mode func
+write_timing_model -scene func_$corner -library_name roc_chip_$corner -cell_name $::env(TOP) \
+  [file join $views_dir roc_chip_$corner.lib]
+
+# the views that do not depend on the corner, from the first session
+if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
+  write_abstract_lef -bloat_occupied_layers [file join $views_dir roc_chip.lef]
+  write_verilog -remove_cells [concat $bondpad_master $io_fillers $fill_cells] [file join $views_dir roc_chip.v]
+  foreach mode $report_modes {
+    write_sdc -mode $mode [file join $views_dir roc_chip_$mode.sdc]
+  }
+}
