@@ -59,10 +59,13 @@ endef
 
 $(eval $(call equiv_job,synth,$(SYNTH_NETLIST)))
 $(eval $(call equiv_job,placed,$(PLACED_NETLIST)))
+$(eval $(call equiv_job,routed,$(ROUTED_NETLIST)))
 
 equiv: build/equiv/synth/pass
 
 equiv-placed: build/equiv/placed/pass
+
+equiv-routed: build/equiv/routed/pass
 
 # Own sign-off checks: a four-state run of a bench, compiled and run at once.
 # $(call four_state_sim,TOP,FILES) for RTL, $(call four_state_sim,TOP,FILES,netlist) for a
