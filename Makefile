@@ -87,7 +87,9 @@ validate: $(CORNER_LIB)
 early: $(PLACED_DEF) $(CORNER_LIB)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
-signoff: $(CORNER_LIB)
+# The whole chip from a clean checkout to GDS and the hand-off views, then the
+# sign-off command on it.
+signoff: $(CORNER_LIB) route gds views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 # CI set, each check run on its own so that one failure does not hide the others

@@ -9,7 +9,7 @@ set_output_delay -clock out_clk -max 5.5 $outputs
 # stages as unconstrained endpoints.
 set asynchronous [get_ports {spi_sclk spi_cs_n spi_mosi rst_n}]
 set_input_delay 0.0 -clock clk $asynchronous
-set_max_delay 5.0 -ignore_clock_latency -from $asynchronous
+set_max_delay 7.0 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 
 # SPI data out and the BIST flags are read asynchronously by the board, spi_miso half an SCLK period

@@ -6,7 +6,8 @@ four ADC streams of eight interleaved channels each, finds pulses by digital
 constant-fraction discrimination, fits their charge and time, sorts the hits of
 all 32 channels by time and sends them out in fixed time frames. The chip is one
 flat level, ``roc``, in IHP SG13G2, with a pad ring of 96 pads, ten SRAM macros
-and about 31,000 standard cells, clocked at 135 MHz (7.407 ns).
+and about 60,000 standard cells (31,000 were planned, see Sizes and margins),
+clocked at 135 MHz (7.407 ns).
 
 The ports, registers and the order of events that meet on one resource are
 given in the interface description (doc/interface.rst). This document gives the
@@ -543,6 +544,46 @@ lengths.
 
 Sizes and margins
 -----------------
+
+Cell count
+  W is set to 6, the depth whose count lies nearest the planned 31,000 (run
+  synth-1: 60,682 cells at W = 4, 61,883 at 5, 60,001 at 6, 61,311 at 7 and
+  62,540 at 8). The planned sizes are corrected to the counts of that run,
+  taken without buffers and tie cells:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - unit
+       - planned
+       - synthesized (synth-1)
+     * - receiver, each
+       - 300
+       - 390
+     * - lane, each
+       - 5,200
+       - 12,320 to 12,430
+     * - merge sorter
+       - 1,200
+       - 644
+     * - frame assembler and output port
+       - 3,000
+       - 2,915
+     * - SPI and registers
+       - 2,500
+       - 3,699
+     * - BIST controller (collars are counted in the lanes and frame unit)
+       - 1,800
+       - 206
+     * - clocking, reset, readout control and core glue
+       - 500
+       - 1,931
+     * - total
+       - 31,000
+       - 60,489
+
+  The lanes take most of the growth: the fit is 5,400 cells, the CFD 2,350
+  and the window store 2,270.
 
 SRAM read
   7.407 - 0.2 (uncertainty) - 5.32 x 1.05 (clock to output with 5% OCV)

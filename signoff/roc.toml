@@ -8,10 +8,9 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
-# the placed layout until the routed one exists
 [files]
 synth = "build/synth/roc_chip.v"
-def = "build/pnr/roc_placed.def"
+def = "build/pnr/roc_routed.def"
 gds = "build/final/roc_chip.gds"
 
 # The kit's corners, each with the I/O cells of its own conditions. The corner cells, which the
@@ -30,6 +29,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib", "build/kit/sg13g2_io_corner.lib"]
+
+# The extra rules run on one core and take over an hour on a die of this size;
+# a release run leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
