@@ -88,7 +88,8 @@
       "+test=wrap",
       "+test=disable",
       "+test=cfd",
-      "+test=sparse"
+      "+test=sparse",
+      "+test=testmode"
     ]
   },
   "spec": "doc/plan.rst",

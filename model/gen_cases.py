@@ -25,6 +25,9 @@ FLAG_NO_RUN = 4
 
 SEGMENT_WORDS = 24
 
+# sample times between the paused pairs of the cfd run
+PAUSE_SPACING = 30
+
 
 class Random:
     """xorshift64*, so that the cases do not depend on the Python version."""
@@ -467,7 +470,20 @@ def case_cfd(rng):
         ordered_pair(segment, slow, fast, 7, 0, 30)
         segment.compute()
         watermarks.append(segment)
-    return [directed, mapped] + watermarks
+
+    # Lane B (P = 0) with a hit one or two samples before lane A (P = 2), and
+    # the reverse. Lane B's ADC pauses while lane A's hit passes the sorter.
+    fourth = [model.LaneConfig(c.f, c.d, c.p, c.ped, c.thr, c.templates) for c in configs]
+    fourth[0].p = 2
+    fourth[1].p = 0
+    paused = Segment("paused", 40 + 5 * PAUSE_SPACING, fourth, lane_en=0x3)
+    paused.hit_lanes = (0, 1)
+    paused.add_marker()
+    paused.event = 40
+    for number, (gap, b_first) in enumerate(((1, True), (2, True), (1, False), (2, False))):
+        paused_pair(paused, gap, b_first, paused.event + number * PAUSE_SPACING)
+    paused.compute()
+    return [directed, mapped] + watermarks + [paused]
 
 
 def place_first(segment, lane, channel, index, shapes, wanted, bins=None):
@@ -604,6 +620,42 @@ def ordered_pair(segment, slow, fast, slow_channel, fast_channel, index):
     raise RuntimeError("no ordered pair for lanes %d and %d" % (slow, fast))
 
 
+def paused_pair(segment, gap, b_first, close):
+    """Hits gap samples apart on lanes A and B, lane A's window closing at close.
+
+    With b_first the earlier hit is lane B's, on channel 7, whose window must
+    close no earlier than lane A's on channel 0.
+    """
+    def requests(lane, channel, shape):
+        config = segment.configs[lane]
+        ped = config.ped[channel]
+        raw = [ped] * 8 + [ped + v for v in shape] + [ped] * (2 * W + 8)
+        found, x = model.channel_windows(raw, config, channel, W)
+        return found
+
+    channel_a, channel_b = (0, 7) if b_first else (7, 0)
+    shape_a = pulse_shape([(4.5, 300)])
+    found_a = requests(0, channel_a, shape_a)
+    if len(found_a) != 1:
+        raise RuntimeError("no single hit on lane A")
+    n_a, end_a = found_a[0][0], found_a[0][3]
+    index = close - (end_a - 8)
+    wanted = n_a - gap if b_first else n_a + gap
+    for delay in range(-40, 41):
+        shape_b = pulse_shape([(4.5 + delay / 8.0, 300)])
+        found_b = requests(1, channel_b, shape_b)
+        if len(found_b) != 1 or found_b[0][0] != wanted:
+            continue
+        if b_first and found_b[0][3] < end_a:
+            raise RuntimeError("lane B's window closes before lane A's")
+        for lane, channel, shape in ((0, channel_a, shape_a), (1, channel_b, shape_b)):
+            ped = segment.configs[lane].ped[channel]
+            for i, value in enumerate(shape):
+                segment.set(lane, channel, index + i, ped + value)
+        return
+    raise RuntimeError("no pair %d samples apart" % gap)
+
+
 def directed_sequence(segment, lane, channel, index, wanted):
     """Write a pulse 100, 200, 512, d on one channel whose crossing meets wanted."""
     config = segment.configs[lane]
@@ -683,6 +735,30 @@ def case_sparse(rng):
     return [segment]
 
 
+# out_data[3:0] carry the scan outputs in test mode and read 0 in RTL
+SCAN_VISIBLE = 0xFF0FF0FF0FF0
+
+
+def case_testmode(rng):
+    segment = Segment("scan", 150, lane_configs())
+    segment.add_marker()
+    for lane in range(4):
+        for number in range(3):
+            channel = 1 + (lane + 2 * number) % 7
+            segment.pulse(lane, channel, 30 + 35 * number + 3 * lane + rng.below(2) * 0.5,
+                          rng.between(200, 600))
+    segment.compute()
+    # timestamps stay below 256, so that their bits [11:8] are known to be 0
+    shown = [h.word(0) & SCAN_VISIBLE for h in segment.hits]
+    if len(set(shown)) != len(shown):
+        raise RuntimeError("testmode: two hits alike without out_data[3:0]")
+    if max(h.index for h in segment.hits) >= 240:
+        raise RuntimeError("testmode: a timestamp reaches 240")
+    if set(h.lane for h in segment.hits) != {0, 1, 2, 3}:
+        raise RuntimeError("testmode: a lane without hits")
+    return [segment]
+
+
 RUNS = [
     ("workload", case_workload),
     ("saturate", case_saturate),
@@ -695,6 +771,7 @@ RUNS = [
     ("disable", case_disable),
     ("cfd", case_cfd),
     ("sparse", case_sparse),
+    ("testmode", case_testmode),
 ]
 
 
@@ -740,6 +817,36 @@ def spi_register_checks(rng, registers, words, part):
             reads.append((model.reg_template(lane, address, 0), word & 0xFFFF))
             reads.append((model.reg_template(lane, address, 1), word >> 16))
             words[lane][address] = word
+
+    # the same halves again in a shuffled order, no two consecutive reads
+    # with equal data, and another register read after every second one
+    halves = [(lane, address, half) for lane in range(4)
+              for address in (0x00, 0xFF, 0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x80)
+              for half in (0, 1)]
+    shuffle = Random(77)
+    for i in range(len(halves) - 1, 0, -1):
+        j = shuffle.below(i + 1)
+        halves[i], halves[j] = halves[j], halves[i]
+
+    def half_value(entry):
+        lane, address, half = entry
+        return (words[lane][address] >> (16 * half)) & 0xFFFF
+
+    for i in range(1, len(halves)):
+        if half_value(halves[i]) == half_value(halves[i - 1]) or halves[i][:2] == halves[i - 1][:2]:
+            for j in range(i + 1, len(halves)):
+                if half_value(halves[j]) != half_value(halves[i - 1]) and \
+                        halves[j][:2] != halves[i - 1][:2]:
+                    halves[i], halves[j] = halves[j], halves[i]
+                    break
+    others = sorted(registers)
+    for i, entry in enumerate(halves):
+        if i > 0 and half_value(entry) == half_value(halves[i - 1]):
+            raise RuntimeError("template read-back repeats a value")
+        reads.append((model.reg_template(*entry), half_value(entry)))
+        if i % 2 == 1:
+            address = others[shuffle.below(len(others))]
+            reads.append((address, registers[address]))
     return writes, reads
 
 

@@ -102,6 +102,7 @@ module roc_tb;
       "disable":  test_disable();
       "cfd":      test_cfd();
       "sparse":   test_sparse();
+      "testmode": test_testmode();
       default:    fail($sformatf("unknown test %s", name));
     endcase
 

@@ -35,6 +35,13 @@
   bit          bist_started = 1'b0;
   byte         seen [logic [47:0]];
 
+  // out_data[3:0] carry the scan outputs in test mode, which read 0 in RTL
+  localparam logic [47:0] SCAN_HIDDEN = 48'h00F_00F_00F_00F;
+
+  function automatic logic [47:0] visible(logic [47:0] record);
+    return test_mode ? (record & ~SCAN_HIDDEN) : record;
+  endfunction
+
   function automatic logic [15:0] crc_bits(logic [15:0] crc, logic [47:0] data, int bits);
     for (int i = bits - 1; i >= 0; i--) begin
       logic feedback;
@@ -86,7 +93,7 @@
     quiet_index = 0;
     seen.delete();
     for (int i = 0; i < seg[s].hit_count; i++)
-      seen[hit_mem[seg[s].hit_offset + i]] = 0;
+      seen[visible(hit_mem[seg[s].hit_offset + i])] = 0;
     first_record = 1'b1;
     word_count = 0;
     low_words = 0;
@@ -101,6 +108,8 @@
   always @(posedge out_clk) begin
     out_clk_edges++;
     if (receiver_on && rst_n) begin
+      if (test_mode && out_data[3:0] !== 4'h0)
+        fail($sformatf("scan outputs read %04b in test mode", out_data[3:0]));
       if (out_valid === 1'b1) begin
         if (word_count == 0) begin
           record_gap = low_words;
@@ -176,6 +185,7 @@
     end
     relative = hit[47:28] - run_start - 20'(offset);
     key[47:28] = relative;
+    key = visible(key);
     if (!seen.exists(key))
       fail($sformatf("unexpected hit %012h (index %0d lane %0d channel %0d fine %0d charge %0d flags %03b)",
                      hit, relative, lane, hit[5:3], hit[27:22], hit[21:8], hit[2:0]));
@@ -194,6 +204,7 @@
     logic [47:0] trailer;
     logic [15:0] crc;
     logic [19:0] begin_ts;
+    logic [47:0] shown;
     int length;
     int last;
     bit trailer_ok;
@@ -206,6 +217,7 @@
     for (int i = 0; i < count - 1; i++)
       crc = crc_bits(crc, frame_records[i], 48);
     crc = crc_bits(crc, {16'h0, trailer[47:16]}, 32);
+    shown = visible('1);
     trailer_ok = (count >= 2) && (trailer[15:0] == crc) && (int'(trailer[47:32]) == count - 2);
     if (partial && !trailer_ok)
       last = count;
@@ -215,12 +227,12 @@
     // header
     begin_ts = frame_start(frames_seen);
     length = (1 << run_k) - ((frames_seen == 0) ? int'(run_start) % (1 << run_k) : 0);
-    if (header[15:0] != 16'(frames_seen))
+    if ((header[15:0] ^ 16'(frames_seen)) & shown[15:0])
       fail($sformatf("frame number %0d, expected %0d", header[15:0], frames_seen));
-    if (header[47:28] != begin_ts)
+    if ((header[47:28] ^ begin_ts) & shown[47:28])
       fail($sformatf("frame %0d starts at %05h, expected %05h", frames_seen, header[47:28],
                      begin_ts));
-    if (int'(header[27:24]) != run_k - 8 || header[19:16] != 4'h0)
+    if (((header[27:24] ^ 4'(run_k - 8)) & shown[27:24]) || header[19:16] != 4'h0)
       fail($sformatf("frame %0d header %012h has a wrong k or reserved field", frames_seen,
                      header));
     // after a disable or a stopped clock, frames may open with lanes gone
@@ -234,10 +246,11 @@
     if (!partial) begin
       if (count < 2)
         fail($sformatf("frame %0d has no trailer", frames_seen));
-      if (int'(trailer[47:32]) != count - 2)
+      if ((trailer[47:32] ^ 16'(count - 2)) & shown[47:32])
         fail($sformatf("frame %0d trailer counts %0d hits, %0d sent", frames_seen,
                        trailer[47:32], count - 2));
-      if (trailer[15:0] != crc)
+      // the CRC covers bits that test mode hides
+      if (!test_mode && trailer[15:0] != crc)
         fail($sformatf("frame %0d CRC %04h, computed %04h", frames_seen, trailer[15:0], crc));
     end
     if (!partial || trailer_ok)
@@ -313,10 +326,12 @@
     close_frame(1'b0);
     check_run();
 
-    // the back-end clock gate, and with it out_clk, stops once the port is idle
+    // the back-end clock gate, and with it out_clk, stops once the port is
+    // idle, except in test mode, where every gate is transparent
     edges = out_clk_edges;
     #(300.0);
-    check(out_clk_edges == edges, "out_clk runs with readout off and the port idle");
+    if (!test_mode)
+      check(out_clk_edges == edges, "out_clk runs with readout off and the port idle");
   endtask
 
   // hits missing from the output must be covered by the trailers' drop counts
@@ -334,6 +349,7 @@
       key = hit_mem[seg[run_segment].hit_offset + i];
       index = int'(key[47:28]);
       lane = int'(key[7:6]);
+      key = visible(key);
       if (index < required_until[lane] && (cut_by_reset || index < frame_end)) begin
         required++;
         if (seen[key] == 0) begin

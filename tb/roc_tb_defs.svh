@@ -51,6 +51,7 @@
 
   // case data
   localparam int SEG_WORDS = 24;
+  localparam int PAUSE_SPACING = 30;
   localparam int FLAG_CONTENDED = 1;
   localparam int FLAG_QUIET = 2;
   localparam int FLAG_NO_RUN = 4;

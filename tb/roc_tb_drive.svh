@@ -1,12 +1,20 @@
   // adc clocks on one time grid, so that a stopped clock restarts in step
   bit adc_run [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
 
+  // A paused clock skips edges but its ADC keeps its place in the word
+  // sequence, so that the lane falls behind in time and loses no word.
+  int adc_pause [4] = '{0, 0, 0, 0};
+  longint adc_lag [4] = '{0, 0, 0, 0};
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_adc
     initial begin
       adc_clk[lane] = 1'b0;
       #(adc_phase_ns[lane]);
       forever begin
-        if (adc_run[lane])
+        if (adc_pause[lane] > 0) begin
+          adc_pause[lane]--;
+          adc_lag[lane]++;
+        end else if (adc_run[lane])
           adc_clk[lane] = 1'b1;
         #(ADC_PERIOD_NS / 2.0);
         adc_clk[lane] = 1'b0;
@@ -21,12 +29,29 @@
       longint frame;
       int channel;
       edge_number = longint'(($realtime - adc_phase_ns[lane]) / ADC_PERIOD_NS + 0.5);
-      word = edge_number + 1 - adc_word_offset[lane];
+      word = edge_number + 1 - adc_word_offset[lane] - adc_lag[lane];
       frame = word >>> 3;
       channel = int'(word & 7);
       #(ADC_DATA_DELAY_NS);
       adc_frame[lane] = (channel == 0);
       adc_data[lane] = adc_sample(lane, frame, channel);
+    end
+  end
+
+  // in test mode clk replaces the ADC clocks, so the words follow clk, one a
+  // cycle, with the frame bits of all four lanes in the same cycle
+  longint clk_words = 0;
+
+  always @(posedge clk) begin
+    if (test_mode) begin
+      longint word;
+      word = clk_words;
+      clk_words++;
+      #(ADC_DATA_DELAY_NS);
+      for (int l = 0; l < 4; l++) begin
+        adc_frame[l] = ((word & 7) == 0);
+        adc_data[l] = adc_sample(l, word >>> 3, int'(word & 7));
+      end
     end
   end
 
@@ -52,6 +77,8 @@
   endfunction
 
   function automatic longint frame_now(int lane);
+    if (test_mode)
+      return clk_words >>> 3;
     return longint'($floor(($realtime - adc_phase_ns[lane]
                             - adc_word_offset[lane] * ADC_PERIOD_NS) / FRAME_PERIOD_NS));
   endfunction
@@ -189,6 +216,9 @@
       reference = 0;
     predicted = longint'($ceil((warm_end_ns - RX_LATENCY_NS - frame_bit_time(reference, 0))
                                / FRAME_PERIOD_NS));
+    if (test_mode)
+      predicted = longint'($ceil(((warm_end_ns - RX_LATENCY_NS - $realtime) / period_ns
+                                  + real'(clk_words) - 2.0) / 8.0));
     active = s;
     stimulus_base = predicted - seg[s].head;
     receiver_start(s);

@@ -391,7 +391,50 @@
 
   task automatic test_cfd();
     for (int s = 0; s < segments; s++)
-      plain_run(s);
+      if (seg[s].event_index < 0)
+        plain_run(s);
+      else
+        paused_run(s);
+  endtask
+
+  // Lane B's ADC clock pauses for eight words after its channel 6 word of
+  // every sample time at which a pair's lane A window closes. The pause keeps
+  // the frame bits less than 32 cycles apart, so lane B stays in the sort,
+  // idle, with its hit of the pair still to come.
+  task automatic paused_run(int s);
+    configure(s);
+    start_readout(s);
+    for (int index = seg[s].event_index; index < seg[s].length - PAUSE_SPACING;
+         index += PAUSE_SPACING) begin
+      real at;
+      at = frame_bit_time(1, stimulus_base + seg[s].head + index)
+           + real'(adc_lag[1] + 6) * ADC_PERIOD_NS + 1.0;
+      if (at < $realtime)
+        fail($sformatf("pause at sample time %0d aimed into the past", index));
+      else
+        #(at - $realtime);
+      adc_pause[1] = 8;
+    end
+    wait_index(seg[s].length + 4);
+    stop_readout(s);
+    check_counters();
+    adc_lag[1] = 0;
+  endtask
+
+  // Test mode with scan_en low: the ADC clocks stop, and the receivers take
+  // the words on clk.
+  task automatic test_testmode();
+    for (int l = 0; l < 4; l++)
+      adc_run[l] = 1'b0;
+    test_mode = 1'b1;
+    chip_reset(200.0);
+    configure(0);
+    start_readout(0);
+    wait_cycles(100);
+    expect_field(REG_STATUS, 16'hFF03, 16'h0F01, "test mode");
+    wait_index(seg[0].length + 4);
+    stop_readout(0);
+    check_counters();
   endtask
 
   task automatic test_sparse();

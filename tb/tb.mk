@@ -1,5 +1,5 @@
 BENCH_DIR := build/bench
-BENCH_RUNS := workload saturate bist resets spi phases stopclk wrap disable cfd sparse
+BENCH_RUNS := workload saturate bist resets spi phases stopclk wrap disable cfd sparse testmode
 BENCH_PERIOD_NS := 7.407
 BENCH_THREADS ?= 4
 
