@@ -75,6 +75,7 @@ PLACED_NETLIST ?= build/pnr/roc_placed.v
 -include flow/flow.mk
 -include tb/tb.mk
 -include tests/tests.mk
+-include scripts/scripts.mk
 
 place: $(PLACED_DEF)
 
@@ -89,8 +90,11 @@ early: $(PLACED_DEF) $(CORNER_LIB)
 
 # The whole chip from a clean checkout to GDS and the hand-off views, then the
 # sign-off command on it.
-signoff: $(CORNER_LIB) route gds views
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+signoff: $(CORNER_LIB) route gds views $(foreach corner,slow typ fast,build/pnr/9_finish_$(corner).spef)
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # CI set, each check run on its own so that one failure does not hide the others
 CHECKS := check-validate check-cases check-unit check-bench check-place check-floorplan check-equiv-placed check-early
