@@ -81,6 +81,8 @@ place: $(PLACED_DEF)
 
 # sign-off
 SIGNOFF_JOBS ?= 4
+# for example --record, to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 validate: $(CORNER_LIB)
 	signoff validate $(CONFIG)
@@ -92,7 +94,7 @@ early: $(PLACED_DEF) $(CORNER_LIB)
 # sign-off command on it.
 signoff: $(CORNER_LIB) route gds views $(foreach corner,slow typ fast,build/pnr/9_finish_$(corner).spef)
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -1,4 +1,3 @@
-import sys
 
 import pya
 
@@ -7,7 +6,7 @@ layout = pya.Layout()
 layout.read(input_file)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"{input_file} holds no cell {top}")
+    raise RuntimeError(f"{input_file} holds no cell {top}")
 
 
 def um(value):
@@ -24,7 +23,7 @@ def layer(number, datatype):
 # every outline. Vias and the metal fill carry no front-end layers.
 seal = pya.Region(top_cell.begin_shapes_rec(layer(39, 0)))
 if seal.is_empty():
-    sys.exit("no seal ring (EdgeSeal 39/0) in the layout")
+    raise RuntimeError("no seal ring (EdgeSeal 39/0) in the layout")
 inside = seal.holes()
 outlines = pya.Region()
 for instance in top_cell.each_inst():

@@ -1,4 +1,3 @@
-import sys
 
 import pya
 
@@ -26,7 +25,7 @@ layout = pya.Layout()
 layout.read(routed_def, options)
 top_cell = layout.top_cell()
 if top_cell.name != top:
-    sys.exit(f"the DEF holds {top_cell.name}, not {top}")
+    raise RuntimeError(f"the DEF holds {top_cell.name}, not {top}")
 
 # the kit's layouts, which replace the empty cells of the same names
 wanted = {layout.cell(index).name for index in top_cell.called_cells()}
@@ -46,12 +45,19 @@ top_cell.insert(pya.CellInstArray(seal_cell.cell_index(), pya.Trans()))
 # every cell that the design places has a drawn layout
 empty = sorted(name for name in wanted if layout.cell(name) is None or layout.cell(name).is_empty())
 if empty:
-    sys.exit(f"{len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
+    raise RuntimeError(f"{len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
 
-# cells of the kit's files that the design does not use
+# Cells of the kit's files that the design does not use. A library's own top
+# cell can hold cells that the design places too, so only what no other cell
+# uses is pruned.
 for index in list(layout.each_top_cell()):
     if index != top_cell.cell_index():
-        layout.delete_cell_rec(index)
+        layout.prune_cell(index, -1)
+
+placed = {layout.cell(index).name for index in top_cell.called_cells()}
+missing = sorted(wanted - placed)
+if missing:
+    raise RuntimeError(f"{len(missing)} placed cells were lost in the merge, such as {', '.join(missing[:5])}")
 
 layout.write(out)
 print(f"wrote {out}: {len(wanted)} cells placed in {top}, seal ring {seal_top.name}")

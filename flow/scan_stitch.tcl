@@ -207,15 +207,71 @@ if {$total < $scan_chains} {
   error "only $total scan registers"
 }
 
-# four balanced groups: south and north halves, each split west and east,
-# in the order of the chains' inputs a, b, c, d
-set by_y [lsort -integer -index 2 $flops]
-set half [expr {($total + 1) / 2}]
+# A synchronizer's first stage may feed only its second stage, so in a chain
+# each first stage is followed directly by the register that its Q drives,
+# which is taken out of the ordering and put back behind it.
+set records [dict create]
+foreach flop $flops {
+  dict set records [[lindex $flop 0] getName] $flop
+}
+set follower [dict create]
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  if {![string match $sync_first_stage [$inst getName]]} {
+    continue
+  }
+  set next {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      lappend next [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $next] != 1 || ![dict exists $records [lindex $next 0]]} {
+    error "synchronizer stage [$inst getName] drives $next"
+  }
+  dict set follower [$inst getName] [dict get $records [lindex $next 0]]
+}
+set second_stages [lmap record [dict values $follower] {[lindex $record 0] getName}]
+set flops [lmap flop $flops {
+  if {[[lindex $flop 0] getName] in $second_stages} continue
+  set flop
+}]
+
+# Four balanced groups: south and north halves, each split west and east, in
+# the order of the chains' inputs a, b, c, d. A first stage counts twice, for
+# the second stage that follows it.
+proc weight {flop} {
+  if {[dict exists $::follower [[lindex $flop 0] getName]]} {
+    return 2
+  }
+  return 1
+}
+proc split_weighted {items} {
+  set total 0
+  foreach item $items {
+    incr total [weight $item]
+  }
+  set target [expr {($total + 1) / 2}]
+  set taken 0
+  set first {}
+  while {$taken < $target && [llength $items] > 0} {
+    set index 0
+    if {$taken + [weight [lindex $items 0]] > $target} {
+      set index [lsearch -exact [lmap item $items {weight $item}] 1]
+      if {$index < 0} {
+        set index 0
+      }
+    }
+    set item [lindex $items $index]
+    set items [lreplace $items $index $index]
+    lappend first $item
+    incr taken [weight $item]
+  }
+  return [list $first $items]
+}
 set groups {}
-foreach part [list [lrange $by_y 0 $half-1] [lrange $by_y $half end]] {
-  set by_x [lsort -integer -index 1 $part]
-  set quarter [expr {([llength $by_x] + 1) / 2}]
-  lappend groups [lrange $by_x 0 $quarter-1] [lrange $by_x $quarter end]
+foreach part [split_weighted [lsort -integer -index 2 $flops]] {
+  lappend groups {*}[split_weighted [lsort -integer -index 1 $part]]
 }
 
 set chain_file [open [file join $out_dir scan_chains.txt] w]
@@ -233,7 +289,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set first_branch [clock_branch [$iterm getInst]]
     }
   }
-  set ordered [order_chain [lindex $groups $chain] [centre $in_pad] [centre $out_pad] $first_branch]
+  set ordered {}
+  foreach flop [order_chain [lindex $groups $chain] [centre $in_pad] [centre $out_pad] $first_branch] {
+    lappend ordered $flop
+    set name [[lindex $flop 0] getName]
+    if {[dict exists $follower $name]} {
+      lappend ordered [dict get $follower $name]
+    }
+  }
 
   # a chain must not end on the first stage of a synchronizer
   for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {

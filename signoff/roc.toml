@@ -109,3 +109,9 @@ reason = "scan flops, chains and their buffer trees are added by the flow after 
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses from one clock branch to another, open while their branch's clock is low"
