@@ -39,8 +39,7 @@ foreach name $root_gates {
 # The divider's output reaches the divided clock and the forwarded clock
 # through buffers and inverters, and also feeds logic and a scan input. Those
 # data loads are parted off behind a buffer of their own, so that the tree
-# leaves them alone and hold repair can delay them: the divider is clocked
-# early to keep the divided clock's insertion short.
+# leaves them alone and hold repair can delay them.
 lassign $divided_clock_pin name pin
 set net [[[$block findInst $name] findITerm $pin] getNet]
 set inversions 0
@@ -58,7 +57,8 @@ while {1} {
 if {[$cell findITerm CLK] eq "NULL"} {
   error "no divider register behind $name/$pin"
 }
-puts "divider [$cell getName]"
+set divider [$cell getName]
+puts "divider $divider"
 set queue [list [[$cell findITerm Q] getNet]]
 set parted 0
 while {[llength $queue] > 0} {
@@ -143,6 +143,59 @@ set ::clock_tree_built 1
 read_modes $repair_modes
 estimate_parasitics -placement
 puts "after the tree\n[timing_summary]"
+
+# The tree builder clocks the divider about 1 ns ahead of the other clk
+# registers, and in shift the output registers, which take clk through the
+# test input of the output mux, half a ns ahead. Both count as clk skew. Delay
+# cells go in front of each of those two pins, longest first and a shorter
+# one where it overshoots, until the registers behind it arrive with the
+# earliest other clk register at the slow corner. No more is added, because
+# every ns in front of the divider adds to the divided clock's insertion.
+proc clock_midpoint {scene pin} {
+  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc delay_clock_pin {pin sinks scene target} {
+  set name [get_full_name $pin]
+  lassign [centre [$::block findInst [get_full_name [get_property $pin instance]]]] x y
+  set arrival [tcl::mathfunc::min {*}[lmap sink $sinks {clock_midpoint $scene $sink}]]
+  puts [format "%s: %.3f ns in %s, target %.3f ns" $name $arrival $scene $target]
+  set count 0
+  while {$arrival < $target - $::clock_delay_tolerance} {
+    if {$count == $::clock_delay_limit} {
+      error "$name still at $arrival ns after $count delay cells"
+    }
+    set masters $::clock_delay_cells
+    set delay [insert_buffer -buffer_cell [lindex $masters 0] -load_pins $pin \
+      -location [list [um $x] [um $y]] -buffer_name clock_delay -net_name clock_delay]
+    estimate_parasitics -placement
+    set arrival [tcl::mathfunc::min {*}[lmap sink $sinks {clock_midpoint $scene $sink}]]
+    while {$arrival > $target + $::clock_delay_tolerance && [llength $masters] > 1} {
+      set masters [lrange $masters 1 end]
+      replace_cell $delay [lindex $masters 0]
+      estimate_parasitics -placement
+      set arrival [tcl::mathfunc::min {*}[lmap sink $sinks {clock_midpoint $scene $sink}]]
+    }
+    set_dont_touch $delay
+    incr count
+    puts [format "  %s %s, %.3f ns" [get_name $delay] [lindex $masters 0] $arrival]
+  }
+}
+
+set arrivals [clock_arrivals func_slow]
+set earliest [tcl::mathfunc::min {*}[dict values [dict get $arrivals clk]]]
+set divider_clock [get_pins $divider/CLK]
+delay_clock_pin $divider_clock [list $divider_clock] func_slow $earliest
+set output_registers [get_pins [dict keys [dict get $arrivals clk_div2]]]
+foreach {name pin source} $test_clock_muxes {
+  if {$name eq [lindex $divided_clock_pin 0]} {
+    delay_clock_pin [get_pins $name/$pin] $output_registers shift_slow $earliest
+  }
+}
 
 repair_design
 repair_timing -setup

@@ -206,12 +206,17 @@ set cts_max_skew 0.3
 set trunk_master sg13g2_buf_16
 set trunk_buffers 1
 set trunk_step 230
+# The write gate of receiver D is placed at its registers too. Left beside its
+# pad, its output ran 330 um through the crowded gap between the macros at
+# x 2080 to 2240 um, and a global route that went round the gap made adc_d_clk
+# skew 0.82 ns.
 set root_gates {
   u_core.u_clkrst.u_lane_gate_0.u_cell
   u_core.u_clkrst.u_lane_gate_1.u_cell
   u_core.u_clkrst.u_lane_gate_2.u_cell
   u_core.u_clkrst.u_lane_gate_3.u_cell
   u_core.u_clkrst.u_back_gate.u_cell
+  u_core.u_rx_d.u_wr_gate.u_cell
 }
 # Test clock muxes, their test input and where it takes clk after the tree:
 # the end of the trunk, or the clock input of a root gate. The adc muxes take
@@ -227,6 +232,12 @@ set test_clock_muxes {
 # the mux input behind the clock divider, and the cell that parts its data loads off
 set divided_clock_pin {u_core.u_frame.u_out_mux.u_cell A0}
 set divider_data_buffer sg13g2_buf_1
+# delay cells in front of the divider's clock pin and the output mux's test
+# input, longest first, and how close the registers behind them are held to
+# the earliest other clk register (ns, slow corner)
+set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set clock_delay_tolerance 0.15
+set clock_delay_limit 4
 # hold into the memories needs more than the uncertainty
 set hold_margin 0.1
 
