@@ -196,3 +196,18 @@ Open weaknesses
        waits for the same samples, so no hit becomes late.
      - latency unit test with equal ``P``; the unequal case was run once and
        is not in the test
+   * - Five drawn mutants survive the bench: the adc_a_clk pad inverted, the
+       write gate of receiver C held open, the reset bypass of receiver B's
+       write side held off, the first stage of receiver A's pointer
+       synchronizer without reset, and the template read data loaded in the
+       wrong cycle.
+     - minor
+     - None of them changes what is seen at the pins within the interface's
+       rules. The inverted ADC clock moves capture by 6.25 ns inside the
+       input window. The open write gate only fills the FIFO while readout is
+       off, and the warm-up discards it. The held-off bypass delays a
+       release in test mode by two cycles, which only scan chains could
+       show. The unreset synchronizer stage is refreshed before the first
+       word is read. The template read register already holds the word a
+       cycle before it is taken.
+     - sign-off mutants: 26 of 30 and 19 of 20 caught

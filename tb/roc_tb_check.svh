@@ -35,7 +35,8 @@
   bit          bist_started = 1'b0;
   byte         seen [logic [47:0]];
 
-  // out_data[3:0] carry the scan outputs in test mode, which read 0 in RTL
+  // out_data[3:0] carry the scan outputs in test mode: 0 in RTL, the chain ends
+  // in a netlist with scan, so they are left out of every compare there
   localparam logic [47:0] SCAN_HIDDEN = 48'h00F_00F_00F_00F;
 
   function automatic logic [47:0] visible(logic [47:0] record);
@@ -108,7 +109,7 @@
   always @(posedge out_clk) begin
     out_clk_edges++;
     if (receiver_on && rst_n) begin
-      if (test_mode && out_data[3:0] !== 4'h0)
+      if (test_mode && $isunknown(out_data[3:0]))
         fail($sformatf("scan outputs read %04b in test mode", out_data[3:0]));
       if (out_valid === 1'b1) begin
         if (word_count == 0) begin

@@ -1,0 +1,93 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is at the
+slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty, and
+hold at the fast corner (1.32 V, -40 C), in func mode unless stated. Figures
+before the clock tree use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - synth-1
+     - b9c1b43
+     - synthesis, W = 4 to 8
+     - -1.67 (no repair)
+     -
+     -
+     -
+     -
+     - 60,489 cells
+   * - place-1
+     - ee6cdf9
+     - global placement
+     - -0.06
+     - -0.06
+     -
+     - 0
+     -
+     - 58.9% utilization
+   * - place-2
+     - 6ffc12d
+     - global placement
+     - -3.28
+     - -40.87
+     -
+     - 0
+     -
+     - 1,893,890 (59%)
+   * - place-3
+     - 9484116
+     - global placement
+     - +0.91
+     - 0.00
+     -
+     - 0
+     -
+     - 1,893,890 (59%)
+   * - route-1
+     - c6db494
+     - detailed route, GDS
+     - +0.062
+     - 0.00
+     - +0.060
+     - 0
+     - 0 (router)
+     - 1,308,643 cells
+   * - signoff-1
+     - 299b77d
+     - full sign-off
+     - +0.319
+     - 0.00
+     - +0.066
+     - 0
+     - 149 cells missing in the GDS
+     - 1,301,300 cells
+   * - signoff-2
+     - 579f123
+     - full sign-off
+     - +0.120
+     - 0.00
+     - +0.067
+     - 0
+     - 2,338 markers
+     - 1,301,560 cells
+   * - route-2
+     - 43eb661
+     - detailed route, GDS, own checks
+     - +0.066
+     - 0.00
+     - +0.069
+     - 0
+     - 0 (router)
+     - 
+
