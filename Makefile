@@ -103,7 +103,7 @@ CHECKS := check-validate check-cases check-unit check-bench check-place check-fl
 
 check-validate: validate
 
-CI_SIGNOFF ?= lock,design,bench,mutants
+CI_SIGNOFF ?= lock,design,bench,mutants,coverage
 
 check-bench: $(CORNER_LIB)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF) --out build/signoff/ci

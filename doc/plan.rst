@@ -637,3 +637,34 @@ Clock tree
   in the path. Registers on ``clk_div2`` count their insertion from the ``clk``
   pad through the divider. The trunk runs from the west pad to the center, and
   each root gate sits at the center of its lane.
+
+Timing across levels
+  The chip is one flat level, so it is timed flat by the sign-off command
+  and no timing across a hierarchy of hardened blocks applies.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b9c1b43. The full sign-off runs of the routed chip
+called for no RTL change: their misses lie in the layout and the testbench.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+The pad ring gives the die outline, which is fixed from the freeze on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 3,052.00 x 2,089.00 um
+   * - core
+     - 2,341.44 x 1,375.92 um at (355.20, 355.32) um
+   * - pads
+     - 30 on the north and south edges, 18 on the east and west edges, 80 um
+       each, 180 um corners
+   * - I/O fillers
+     - 1 um on both sides of every supply pad: 12 on the north and south
+       edges, 9 on the east and west edges
+   * - margin outside the pad cells
+     - 140 um for the bond pads and the seal ring
