@@ -83,3 +83,10 @@ max = 40000
 # output rate with the framing included, recorded only
 [[goal]]
 figure = "bench_frame_cycles_per_hit"
+
+# die outline, fixed at RTL freeze: the pad ring of 30 and 18 pads an edge
+# gives 3,052.00 x 2,089.00 um
+[[goal]]
+figure = "die_area_um2"
+min = 6375000
+max = 6376000
