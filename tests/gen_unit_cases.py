@@ -205,9 +205,9 @@ class Stimulus:
 def build(window):
     setup = Stimulus(window)
 
-    # Every lane of a run has the same P. A lane with a smaller P holds back the hits of a
-    # lane with a larger one until it has read a further sample time, which the bound of
-    # the latency does not allow for.
+    # The first four runs give every lane the same P, the last two give the lanes different
+    # ones, so that a lane with a smaller P closes its windows later than a lane with a
+    # larger one for the same timestamp. The bound holds for every setting.
     plan = [
         ("reset values", [(8, 2, 1)] * 4, 0x00000,
          [(lane, channel, (lane + channel) % 4) for lane in range(4) for channel in (0, 4)]),
@@ -217,6 +217,10 @@ def build(window):
          [(lane, channel, (lane + 2) % 4) for lane in range(4) for channel in (2, 6)]),
         ("taken values", [(7, 0, 3), (9, 0, 3), (13, 0, 3), (3, 0, 3)], 0x80000,
          [(lane, channel, (lane + 3) % 4) for lane in range(4) for channel in (3, 5)]),
+        ("unequal offsets", [(8, 2, 2), (8, 2, 0), (8, 2, 2), (8, 2, 2)], 0x40000,
+         [(lane, channel, (lane + channel) % 4) for lane in range(4) for channel in (0, 7)]),
+        ("mixed offsets", [(10, 1, 0), (6, 3, 2), (12, 2, 1), (9, 1, 0)], 0x2A000,
+         [(lane, channel, (lane + 2 * channel) % 4) for lane in range(4) for channel in (2, 5)]),
     ]
 
     body = Stimulus(window)
