@@ -170,6 +170,30 @@ Second review
        counted in REFUSED.
      - ``bist``
 
+Findings after the RTL freeze
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix
+     - test or run
+   * - Lanes set to different window offsets (lanes A, C and D at P = 2, lane
+       B at P = 0) held a lone hit of lane A for up to 34 cycles, over the
+       bound of 32, because lane B's watermark ``C - W + P + 1`` stood below
+       it until lane B had read a further sample time.
+     - moderate
+     - The watermark is the earliest timestamp that an open candidate or a
+       crossing still to come can give (the lead over ``K``, see the plan's
+       Merge order), which does not depend on ``P``. A hit now waits only for
+       an earlier hit, or a candidate that may still become one, on another
+       lane, which is contention.
+     - latency unit test, runs "unequal offsets" and "mixed offsets": 34
+       cycles on the frozen RTL, 22 after the fix
+
 Open weaknesses
 ---------------
 
@@ -188,14 +212,6 @@ Open weaknesses
        flip-flops per sample of depth, and the occupancy of the chip makes the
        case rare.
      - not yet tested
-   * - Lanes set to different window offsets (lanes A, C and D at P = 2, lane
-       B at P = 0) hold a hit of lane A for up to 37 cycles, over the bound of
-       32, because lane B's watermark ``C - W + P + 1`` is lower.
-     - minor
-     - The bound is stated for equal ``P`` on all lanes. The frame boundary
-       waits for the same samples, so no hit becomes late.
-     - latency unit test with equal ``P``; the unequal case was run once and
-       is not in the test
    * - Five drawn mutants survive the bench: the adc_a_clk pad inverted, the
        write gate of receiver C held open, the reset bypass of receiver B's
        write side held off, the first stage of receiver A's pointer

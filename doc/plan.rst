@@ -245,9 +245,17 @@ register, so the sorter sends one hit per cycle.
 Each input of a node carries either a hit or a placeholder key. A lane's
 placeholder is its watermark: every hit that the lane will still write has a
 timestamp at or above it. The lane computes the watermark on its write side as
-the timestamp of the oldest fit request or fit in progress, or else ``C - W + P
-+ 1``, where ``C`` is the latest sample time of which all eight channels have
-been read. The sorter uses the watermark only while the lane's hit buffer, read
+the timestamp of the oldest fit request or fit in progress, or else as
+``K + L``. ``K = C - W + P`` is the timestamp of a window that closes on
+``C``, the latest sample time of which all eight channels have been read. The
+lead ``L`` is the least ``left`` (samples until the window end) over the
+channels whose candidate is open and either qualified or still in its negative
+lobe, and ``W - P`` when there is none: such a candidate closes into a hit with
+timestamp ``K + left``, and a crossing still to come has a timestamp of at least
+``C = K + W - P``. An unqualified candidate whose lobe has ended can only be
+discarded or replaced by a later crossing, so it does not count. While a sample
+is read channel by channel, the channels already read show a ``left`` one lower
+against the old ``K``, which only lowers the watermark. The sorter uses the watermark only while the lane's hit buffer, read
 pipeline and head prefetch hold no hit, and uses it delayed by the lane's
 write-to-head latency, so that a hit on its way through the hit buffer is never
 overtaken. A lane outside the sort with no hit has an infinite key.
@@ -387,12 +395,22 @@ sorter, the plan allows W + 18 cycles without contention.
    * - total
      - W + 18
 
-The bound of 32 cycles holds up to W = 14 when every enabled lane has the same
-window offset ``P``, and frames close 32 cycles after their boundary. A lane with
-a smaller ``P`` publishes a lower watermark (``C - W + P + 1``), so a hit of a
-lane with a larger ``P`` waits until the other lane has read one more sample
-time, and its latency can reach about 37 cycles. The frame boundary waits for
-the same samples, so such hits are not late.
+The bound of 32 cycles holds up to W = 14 for every setting of the window
+offsets ``P``, and frames close 32 cycles after their boundary. A lane's
+watermark waits only for its own fits, for candidates that can still become
+hits, and for crossings still to come, none of which depends on ``P``. A lane
+with a smaller ``P`` closes the window of a given timestamp up to two sample
+times later than a lane with a larger ``P``. A hit of the larger-``P`` lane
+therefore waits only for a hit of an earlier timestamp, or for a candidate that
+may still become one, on the other lane. Both count as contention: the sorter
+must send that earlier hit first.
+
+The first design took the watermark as ``C - W + P + 1`` whenever the lane had
+no fit in progress. With lanes at ``P`` = 2, 0, 2, 2, a lone hit of lane A then
+waited until lane B had read a further sample time, and its latency reached 34
+cycles in the latency unit test. The candidate lead above replaced it (see RTL
+freeze). With it, the unit test's lone hits take 22 cycles at every ``P``,
+the two runs with unequal offsets included.
 
 Memories
 --------
@@ -645,9 +663,25 @@ Timing across levels
 RTL freeze
 ----------
 
-The RTL is frozen at commit b9c1b43. The full sign-off runs of the routed chip
+The RTL was frozen at commit b9c1b43. The full sign-off runs of the routed chip
 called for no RTL change: their misses lie in the layout and the testbench.
 Later RTL changes need a reason from a report, a review or a failing test.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - the lane watermark takes the lead of the open candidates over ``K`` in
+       place of the fixed ``+ 1`` (``roc_lane_cfd``, ``roc_lane_fit``; see
+       Merge order)
+     - with unequal window offsets ``P`` a lone hit waited up to 34 cycles
+       against the bound of 32; the latency unit test's runs with unequal
+       offsets failed on the frozen RTL
+
+Every result after this change is taken on the new netlist.
 
 The pad ring gives the die outline, which is fixed from the freeze on.
 

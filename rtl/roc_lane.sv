@@ -130,6 +130,7 @@ module roc_lane
   logic [5:0] request_fine;
   logic       request_pileup;
   logic [2:0] request_count;
+  logic [3:0] lead;
   logic       cfd_busy;
 
   roc_lane_cfd u_cfd (
@@ -151,6 +152,7 @@ module roc_lane
     .request_fine    (request_fine),
     .request_pileup  (request_pileup),
     .request_count   (request_count),
+    .lead            (lead),
     .busy            (cfd_busy)
   );
 
@@ -198,6 +200,7 @@ module roc_lane
     .cfg_ped         (cfg_ped),
     .sample_time     (sample_time),
     .complete_ts     (complete_ts),
+    .lead            (lead),
     .request         (request),
     .request_channel (request_channel),
     .request_fine    (request_fine),

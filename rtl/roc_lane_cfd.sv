@@ -22,6 +22,7 @@ module roc_lane_cfd
   output logic [5:0]  request_fine,
   output logic        request_pileup,
   output logic [2:0]  request_count,
+  output logic [3:0]  lead,
 
   output logic        busy
 );
@@ -181,6 +182,21 @@ module roc_lane_cfd
   assign request_fine    = fine[s_channel];
   assign request_pileup  = pileup[s_channel] | pileup_now;
   assign request_count   = store_counts[3*s_channel +: 3];
+
+  // Lead of the lane's watermark over complete_ts, the timestamp of a window that closes on
+  // the last sample read by all eight channels. A candidate that is open and either
+  // qualified or still in its negative lobe can become a hit with timestamp
+  // complete_ts + left, and a crossing still to come has a timestamp of at least
+  // complete_ts + W - P. While a sample is read channel by channel, the channels already
+  // read show a left one lower, which only lowers the lead.
+  always_comb begin
+    lead = 4'(W) - 4'(offset);
+    for (int c = 0; c < 8; c++) begin
+      if (open[c] && (qualified[c] || lobe[c]) && 4'(left[c]) < lead) begin
+        lead = 4'(left[c]);
+      end
+    end
+  end
 
   assign busy = s_valid;
 

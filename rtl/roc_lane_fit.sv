@@ -9,6 +9,7 @@ module roc_lane_fit
   input  logic [79:0]         cfg_ped,
   input  logic [TS_BITS-1:0]  sample_time,
   input  logic [TS_BITS-1:0]  complete_ts,
+  input  logic [3:0]          lead,
 
   input  logic                request,
   input  logic [2:0]          request_channel,
@@ -457,7 +458,8 @@ module roc_lane_fit
     end
   end
 
-  // write-side watermark, the oldest fit on its way or else one past complete_ts
+  // write-side watermark, the oldest fit on its way or else the earliest open candidate or
+  // crossing still to come, lead samples past complete_ts
   always_comb begin
     if (hit_valid) begin
       watermark = hit_data[HIT_BITS-1 -: TS_BITS];
@@ -470,7 +472,7 @@ module roc_lane_fit
     end else if (!queue_empty) begin
       watermark = head_time;
     end else begin
-      watermark = complete_ts + TS_BITS'(1);
+      watermark = complete_ts + TS_BITS'(lead);
     end
   end
 
