@@ -139,6 +139,35 @@ connect_by_abutment
 place_bondpad -bond $bondpad_master -offset $bondpad_offset [lmap inst [find_inst u_pad_*] {$inst getName}]
 remove_io_rows
 
+# The bond pads take the ports onto TopMetal2, above the top signal layer. A
+# signal port goes back onto its pad cell's own pad pin, which the kit draws
+# on every layer from Metal2 to TopMetal2, on the top signal layer; the bond
+# pad stays above it. Supply ports stay on the bond pads.
+set block [ord::get_db_block]
+set port_layer [[ord::get_db_tech] findLayer $top_signal_layer]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pad_pins [lmap iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    expr {[[$iterm getMTerm] getName] eq "pad" && [$master getName] ne $bondpad_master ? $iterm : [continue]}
+  }]
+  if {[llength $pad_pins] != 1} {
+    error "port [$bterm getName] reaches [llength $pad_pins] pad pins"
+  }
+  set box [[lindex $pad_pins 0] getBBox]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $port_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
+  incr moved
+}
+puts "signal ports on the pad pins, $top_signal_layer: $moved"
+
 # every pad placed
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] in {PAD PAD_INPUT PAD_OUTPUT PAD_POWER PAD_INOUT PAD_SPACER PAD_AREAIO} && ![$inst isPlaced]} {
