@@ -59,6 +59,14 @@ if {[$cell findITerm CLK] eq "NULL"} {
 }
 set divider [$cell getName]
 puts "divider $divider"
+
+# The divider's output wire adds to clk_div2's insertion, so the divider
+# stands beside the mux that its clock leaves by. Both are held there once
+# legal, or the repairs move the divider back toward its data loads.
+lassign [centre [$block findInst $name]] x y
+$cell setLocation $x $y
+$cell setPlacementStatus PLACED
+set divided_clock_cells [list $cell [$block findInst $name]]
 set queue [list [[$cell findITerm Q] getNet]]
 set parted 0
 while {[llength $queue] > 0} {
@@ -117,6 +125,9 @@ foreach buffer $trunk {
 }
 puts "trunk: [llength $trunk] buffers, [format %.0f [expr {$trunk_buffers * $trunk_step}]] um toward the centre"
 detailed_placement
+foreach inst $divided_clock_cells {
+  $inst setPlacementStatus FIRM
+}
 
 # The tree builder follows clk through the test input of each test clock mux
 # and would balance the adc and output registers as sinks of clk. The input
@@ -137,6 +148,78 @@ foreach {name pin source} $test_clock_muxes {
 }
 report_cts -out_file [file join $out_dir 6_cts_tree.rpt]
 
+# The tree builder roots clk_div2 in buffers of its own behind the divider,
+# which the mux does not need; the mux input goes back onto the divider.
+lassign $divided_clock_pin name pin
+set mux_input [[$block findInst $name] findITerm $pin]
+set divider_output [[[$block findInst $divider] findITerm Q] getNet]
+set net [$mux_input getNet]
+set passed {}
+while {$net ne $divider_output} {
+  set root [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  if {$root eq "" || ![string match sg13g2_buf_* [[$root getMaster] getName]]} {
+    error "$name/$pin is not behind the divider through buffers alone"
+  }
+  lappend passed [$root getName]
+  set net [[$root findITerm A] getNet]
+}
+if {[llength $passed] > 0} {
+  $mux_input disconnect
+  $mux_input connect $divider_output
+  puts "$name/$pin on the divider output, past [join $passed {, }]"
+
+  # the first of those buffers now drives data alone, from beside the divider
+  set first [$block findInst [lindex $passed end]]
+  $first setLocation {*}[[$block findInst $divider] getLocation]
+  $first setPlacementStatus PLACED
+}
+
+# The receivers' fences keep every other cell out of the escape strips, so
+# the adc clock muxes and the tree builder's buffers of the receivers' clocks
+# stand inside the macro row, and each such clock crosses the row twice. A
+# buffer or clock mux whose loads all lie in one fence joins that fence at the
+# centre of its loads, the leaves first.
+set clock_muxes [lmap {name pin source} $test_clock_muxes {set name}]
+set joined 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || !([string match clkbuf_* [$inst getName]] || [$inst getName] in $clock_muxes)} {
+      continue
+    }
+    set group NULL
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load_group [[$iterm getInst] getGroup]
+      if {$load_group eq "NULL" || ($group ne "NULL" && $load_group ne $group)} {
+        set group NULL
+        break
+      }
+      set group $load_group
+      lassign [centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {$group ne "NULL"} {
+      $group addInst $inst
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $inst setPlacementStatus PLACED
+      incr joined
+      set changed 1
+    }
+  }
+}
+detailed_placement
+puts "receiver clock cells joined to their fences: $joined"
+
+
 # the constraints again, now on the built tree, and the shift mode, whose
 # divided clock on the divider register the tree builder cannot take
 set ::clock_tree_built 1
@@ -148,9 +231,10 @@ puts "after the tree\n[timing_summary]"
 # registers, and in shift the output registers, which take clk through the
 # test input of the output mux, half a ns ahead. Both count as clk skew. Delay
 # cells go in front of each of those two pins, longest first and a shorter
-# one where it overshoots, until the registers behind it arrive with the
-# earliest other clk register at the slow corner. No more is added, because
-# every ns in front of the divider adds to the divided clock's insertion.
+# one where it overshoots, until the registers behind it arrive within the
+# tolerance short of the earliest other clk register at the slow corner. They
+# stop short rather than beyond it, because every ns in front of the divider
+# adds to the divided clock's insertion.
 proc clock_midpoint {scene pin} {
   sta::with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -174,7 +258,7 @@ proc delay_clock_pin {pin sinks scene target} {
       -location [list [um $x] [um $y]] -buffer_name clock_delay -net_name clock_delay]
     estimate_parasitics -placement
     set arrival [tcl::mathfunc::min {*}[lmap sink $sinks {clock_midpoint $scene $sink}]]
-    while {$arrival > $target + $::clock_delay_tolerance && [llength $masters] > 1} {
+    while {$arrival > $target && [llength $masters] > 1} {
       set masters [lrange $masters 1 end]
       replace_cell $delay [lindex $masters 0]
       estimate_parasitics -placement
@@ -197,7 +281,7 @@ foreach {name pin source} $test_clock_muxes {
   }
 }
 
-repair_design
+repair_static_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
-load_views 8_droute
+load_views 8_eco
 set ::clock_tree_built 1
 read_modes $repair_modes
 set block [ord::get_db_block]

@@ -55,7 +55,7 @@ check-floorplan: $(PLACED_DEF) $(PNR_DIR)/scan_chains.txt
 .PHONY: place check-floorplan $(addprefix pnr-,$(PNR_STAGES))
 
 # stages behind placement, timed in every mode
-ROUTE_STAGES := 6_cts 7_groute 8_droute 9_finish
+ROUTE_STAGES := 6_cts 7_groute 8_droute 8_eco 9_finish
 # the router's own settings, kept with the tools
 ROUTE_HOOKS := tools/hooks
 ROUTE_COMMON := flow/timing.tcl $(SDC_FILES) $(wildcard $(ROUTE_HOOKS)/*.tcl)
@@ -64,7 +64,8 @@ PNR_ENV += MODE_SDCS="func:$(SDC_FUNC) shift:$(SDC_SHIFT) bist:$(SDC_BIST)" HOOK
 $(eval $(call pnr_stage,6_cts,flow/cts.tcl,$(PNR_DIR)/5_place.odb $(ROUTE_COMMON)))
 $(eval $(call pnr_stage,7_groute,flow/route_global.tcl,$(PNR_DIR)/6_cts.odb $(ROUTE_COMMON)))
 $(eval $(call pnr_stage,8_droute,flow/route_detail.tcl,$(PNR_DIR)/7_groute.odb $(ROUTE_COMMON)))
-$(eval $(call pnr_stage,9_finish,flow/finish.tcl,$(PNR_DIR)/8_droute.odb $(ROUTE_COMMON)))
+$(eval $(call pnr_stage,8_eco,flow/eco.tcl,$(PNR_DIR)/8_droute.odb $(ROUTE_COMMON)))
+$(eval $(call pnr_stage,9_finish,flow/finish.tcl,$(PNR_DIR)/8_eco.odb $(ROUTE_COMMON)))
 
 ROUTED_DEF ?= $(PNR_DIR)/roc_routed.def
 ROUTED_NETLIST ?= $(PNR_DIR)/roc_routed.v
@@ -98,8 +99,8 @@ $(addprefix pnr-,$(ROUTE_STAGES)): pnr-%: $(PNR_DIR)/%.odb
 # a session in every mode; it fails on negative slack and on a clock tree over
 # the specification's limits.
 check-route: $(foreach corner,slow fast,$(PNR_DIR)/9_finish_$(corner).spef)
-	@test -f $(PNR_DIR)/8_droute_drc.rpt
-	@markers=$$(grep -c '^violation type:' $(PNR_DIR)/8_droute_drc.rpt || true); \
+	@test -f $(PNR_DIR)/8_eco_drc.rpt
+	@markers=$$(grep -c '^violation type:' $(PNR_DIR)/8_eco_drc.rpt || true); \
 	  echo "router check: $$markers markers"; test "$$markers" -eq 0
 	@failed=; for corner in slow fast; do \
 	  status=0; $(PNR_ENV) CORNER=$$corner SPEF=$(PNR_DIR)/9_finish_$$corner.spef \

@@ -251,6 +251,43 @@ foreach {unit edge clock_pad} $receivers {
   foreach inst $members {
     $group addInst $inst
   }
+
+  # The flat netlist names only the receiver's registers after it. The logic
+  # that they alone drive, the read multiplexer and the pointer arithmetic,
+  # joins the fence too, so that only its results cross the macro row and the
+  # long wires start at cells that repair can size.
+  set queue $members
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || [$cell getGroup] ne "NULL" || [[$cell getMaster] getType] ne "CORE"} {
+          continue
+        }
+        set fed 1
+        foreach input [$cell getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+            continue
+          }
+          set drivers [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+          if {[llength $drivers] != 1 || [[lindex $drivers 0] getGroup] ne $group} {
+            set fed 0
+            break
+          }
+        }
+        if {$fed} {
+          $group addInst $cell
+          lappend members $cell
+          lappend queue $cell
+        }
+      }
+    }
+  }
   lappend fences($edge) [list $fence_lx $fence_ux]
   puts $report [format "fence %s (%.2f %.2f) (%.2f %.2f), %d cells" $unit $fence_lx $strip_bottom($edge) $fence_ux $strip_top($edge) [llength $members]]
 }

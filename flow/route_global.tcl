@@ -18,7 +18,7 @@ global_route -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
 puts "on global routes\n[timing_summary]"
 
-repair_design
+repair_static_nets -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -233,8 +233,8 @@ set test_clock_muxes {
 set divided_clock_pin {u_core.u_frame.u_out_mux.u_cell A0}
 set divider_data_buffer sg13g2_buf_1
 # delay cells in front of the divider's clock pin and the output mux's test
-# input, longest first, and how close the registers behind them are held to
-# the earliest other clk register (ns, slow corner)
+# input, longest first, and how far short of the earliest other clk register
+# the registers behind them may stop (ns, slow corner)
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 set clock_delay_tolerance 0.15
 set clock_delay_limit 4
@@ -251,6 +251,10 @@ set antenna_margin 30
 # Setup reads worse after extraction than on global routes on the long
 # paths from rst_n to the receivers, so the repair keeps more in hand.
 set setup_margin 0.2
+# Slew and load grow from global routes to extraction by up to 3% on long
+# nets of the receivers, so design rules are held with room (percent).
+set repair_slew_margin 15
+set repair_cap_margin 15
 
 # detailed route
 # Detailed routing repeats exactly at a fixed thread count too.
@@ -260,6 +264,10 @@ set route_time_limit 5400
 set rail_clearance 1.0
 # filler cells only: the kit's decap cells break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# eco on the routed wires, which are extracted at nominal capacitance;
+# sign-off takes 12% more at the slow corner, which the margins cover
+set eco_setup_margin 0.15
 
 # finish
 set rcx_rules $kit_platform/IHP_rcx_patterns.rules

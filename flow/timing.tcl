@@ -147,3 +147,19 @@ proc run_hook {name} {
   }
   uplevel #0 [list source $file]
 }
+
+# Design rule repair on the nets that case analysis holds constant. The timer
+# gives such a net no slew, so a plain repair passes over test_mode and its
+# loads, which then ramp for nanoseconds on the routed chip. The constants are
+# lifted for one repair and the constraints read again after it.
+proc repair_static_nets {args} {
+  foreach mode $::modes_read {
+    set_mode $mode
+    foreach port [list $::test_mode_port $::scan_enable_port] {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+  set_mode [lindex $::modes_read 0]
+  repair_design {*}$args
+  read_modes $::modes_read
+}
