@@ -9,6 +9,7 @@ OWN_CHAINS ?= build/pnr/scan_chains.txt
 OWN_SYNTH_NETLIST ?= build/synth/roc_chip.v
 # SPEF with CORNER in place of slow, typ or fast; empty means estimated wires
 OWN_SPEF ?= build/pnr/9_finish_CORNER.spef
+OWN_LAYOUT = $(OWN_DEF) $(if $(OWN_SPEF),$(foreach corner,slow typ fast,$(subst CORNER,$(corner),$(OWN_SPEF))))
 
 OWN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OWN_SRAM_MODELS := $(foreach w,32 48 64,$(OWN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x$(w)_c2_bm_bist.v) \
@@ -71,7 +72,7 @@ bist-gate:
 	$(PYTHON) scripts/bist_gate.py --bench $(OWN_DIR)/bist/obj/Vbist_gate_tb --log $(OWN_DIR)/bist/run.log \
 	  --seed $(OWN_SEED)
 
-idle-power:
+idle-power: $(OWN_LAYOUT)
 	$(call own_bench,$(OWN_DIR)/power/obj/Vroc_tb,idle-power,%)
 	$(PYTHON) scripts/power_idle.py --bench $(OWN_DIR)/power/obj/Vroc_tb --tool "$(OPENROAD)" --def $(OWN_DEF) \
 	  --sdc $(SDC_FUNC) $(if $(OWN_SPEF),--spef $(subst CORNER,typ,$(OWN_SPEF))) --out $(OWN_DIR)/power
@@ -83,11 +84,11 @@ xcheck:
 	  synth '$(call four_state_sim,xcheck_tb,$(OWN_SYNTH_NETLIST) $(OWN_KIT_MODELS) tests/xcheck_tb.sv,netlist)' \
 	  layout '$(call four_state_sim,xcheck_tb,$(OWN_NETLIST) $(OWN_KIT_MODELS) tests/xcheck_tb.sv,netlist)'
 
-clock-check:
+clock-check: $(OWN_LAYOUT)
 	$(PYTHON) scripts/clock_check.py --tool "$(OPENROAD)" --def $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
 	  --out $(OWN_DIR)/clock
 
-utilization:
+utilization: $(OWN_DEF)
 	$(PYTHON) scripts/utilization.py --def $(OWN_DEF) --limit "$(OWN_UTILIZATION_LIMIT)" --lef $(OWN_LEFS)
 
 # each check on its own, so that one failure does not hide the others
