@@ -9,6 +9,7 @@ import time
 
 FIGURE = re.compile(r"^FIGURE (\w+) (\S+)$")
 VERDICT = re.compile(r"^BIST (PASS|FAIL) (\d+) errors$")
+MACRO = re.compile(r"^MACRO writes (\d+) reads (\d+) addresses written (\d+) read (\d+) of (\d+) at (.+)$")
 
 
 def fail(text, cycles=0):
@@ -23,6 +24,7 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--stuck", type=int, help="macro with a stuck data bit, as numbered in BIST_FAIL")
+    parser.add_argument("--macros", type=int, required=True, help="macros that BIST must test")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
@@ -41,11 +43,16 @@ def main():
 
     figures = {}
     verdict = None
+    macros = {}
     for line in open(args.log).read().splitlines():
         if match := FIGURE.match(line):
             figures[match.group(1)] = match.group(2)
         elif match := VERDICT.match(line):
             verdict = match.group(1)
+        elif match := MACRO.match(line):
+            # the monitor's path, as the macro instance's name in the netlist
+            name = re.sub(r"^bist_gate_tb\.dut\.|\.u_bist_monitor$", "", match.group(6)).replace("\\", "").strip()
+            macros[name] = [int(value) for value in match.groups()[:5]]
         elif line.startswith("ERROR"):
             print(line)
     if status != 0 or verdict is None:
@@ -54,8 +61,19 @@ def main():
         fail("bist_done never rose")
 
     cycles = int(figures["bist_cycles"])
-    print(f"bist_done after {cycles} cycles, STATUS {figures.get('status', 'unread')}, "
-          f"BIST_FAIL {figures.get('bist_fail_bits', 'unread')}, {seconds:.1f} s")
+    untested = []
+    for name, (writes, reads, written, read, depth) in sorted(macros.items()):
+        print(f"macro {name}: {writes} writes, {reads} reads, {written} and {read} of {depth} addresses")
+        if written != depth or read != depth:
+            untested.append(name)
+    print(f"bist_done after {cycles} cycles, bist_fail {figures.get('bist_fail', 'unread')}, "
+          f"STATUS {figures.get('status', 'unread')}, BIST_FAIL {figures.get('bist_fail_bits', 'unread')}, "
+          f"{seconds:.1f} s")
+    if len(macros) != args.macros:
+        fail(f"{len(macros)} macros seen, {args.macros} expected", cycles)
+    if untested:
+        fail(f"not every address written and read back: {', '.join(untested)}", cycles)
+    print(f"{len(macros)} macros tested, every address written and read back")
     if verdict != "PASS":
         fail("BIST found a fault or ran past its cycle limit", cycles)
     print(f"OWN bist-gate PASS {cycles} cycles")

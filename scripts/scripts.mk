@@ -67,10 +67,13 @@ scan-sim:
 	$(PYTHON) scripts/scan_shift.py --chains $(OWN_CHAINS) --bench $(OWN_DIR)/scan/obj/Vscan_shift_tb \
 	  --log $(OWN_DIR)/scan/run.log --seed $(OWN_SEED)
 
+# every macro of the chip, as in the specification's memory table
+BIST_MACROS := 10
+
 bist-gate:
 	$(call own_bench,$(OWN_DIR)/bist/obj/Vbist_gate_tb,bist-gate,cycles)
 	$(PYTHON) scripts/bist_gate.py --bench $(OWN_DIR)/bist/obj/Vbist_gate_tb --log $(OWN_DIR)/bist/run.log \
-	  --seed $(OWN_SEED)
+	  --seed $(OWN_SEED) --macros $(BIST_MACROS)
 
 idle-power: $(OWN_LAYOUT)
 	$(call own_bench,$(OWN_DIR)/power/obj/Vroc_tb,idle-power,%)
@@ -147,6 +150,121 @@ own-negative:
 	  --tool "$(OPENROAD)" --def $(OWN_DEF) --sdc $(SDC_FUNC) --idle-ns 700000 720000 --out $(OWN_BAD)/power; \
 	for macro in 0 1 2 3 4 5 6 7 8 9; do \
 	  run FAIL "BIST_FAIL 0x0*$$(printf '%x' $$((1 << macro)))\b" stuck_$$macro $(PYTHON) scripts/bist_gate.py \
-	    --bench $(OWN_DIR)/bist/obj/Vbist_gate_tb --log $(OWN_BAD)/stuck_$${macro}_run.log --stuck $$macro; \
+	    --bench $(OWN_DIR)/bist/obj/Vbist_gate_tb --log $(OWN_BAD)/stuck_$${macro}_run.log --stuck $$macro \
+	    --macros $(BIST_MACROS); \
 	done
 	@! grep -q '^FAIL' $(OWN_BAD)/results.txt
+
+# BIST with a bad macro: one instance takes a copy of its kit model with a data output bit held at
+# 0. The target passes only when that run raises bist_fail with the macro's BIST_FAIL bit, and the
+# run on the kit's models leaves bist_fail low.
+BIST_BAD_DIR := $(OWN_DIR)/bist_bad
+BIST_BAD_INSTANCE ?= u_core.u_lane_c.u_hitbuf.g_macro.u_mem
+BIST_BAD_BIT ?= 17
+# bit of BIST_FAIL that belongs to that instance (hit buffer of lane C)
+BIST_BAD_FAIL_BIT ?= 6
+
+$(BIST_BAD_DIR)/netlist.v $(BIST_BAD_DIR)/stuck_model.v $(BIST_BAD_DIR)/stuck_module &: $(OWN_DIR)/gate/netlist.v \
+	  scripts/bist_stuck.py
+	$(PYTHON) scripts/bist_stuck.py --netlist $< --instance $(BIST_BAD_INSTANCE) --bit $(BIST_BAD_BIT) \
+	  --models $(OWN_KIT)/sg13g2_sram/verilog --out $(BIST_BAD_DIR)
+
+BIST_BAD_SOURCES := $(BIST_BAD_DIR)/netlist.v $(OWN_DIR)/models/cells.v tests/gate_cells.sv $(OWN_SRAM_MODELS) \
+	$(BIST_BAD_DIR)/stuck_model.v
+
+$(BIST_BAD_DIR)/obj/Vbist_gate_tb: $(BIST_BAD_SOURCES) $(BIST_BAD_DIR)/stuck_module tests/bist_gate_tb.sv
+	@mkdir -p $(@D)
+	@echo "gate-level build of bist_gate_tb with $$(cat $(BIST_BAD_DIR)/stuck_module)"
+	@$(OWN_VERILATOR) --binary -DSTUCK_MODEL=$$(cat $(BIST_BAD_DIR)/stuck_module) --top-module bist_gate_tb \
+	  -Mdir $(@D) $(BIST_BAD_SOURCES) tests/bist_gate_tb.sv > $(BIST_BAD_DIR)/build.log 2>&1 \
+	  || { grep -E '%Error' $(BIST_BAD_DIR)/build.log | head -20; exit 1; }
+
+bist-gate-negative: $(OWN_DIR)/bist/obj/Vbist_gate_tb $(BIST_BAD_DIR)/obj/Vbist_gate_tb
+	@good=0; bad=0; \
+	$(PYTHON) scripts/bist_gate.py --bench $(OWN_DIR)/bist/obj/Vbist_gate_tb --log $(BIST_BAD_DIR)/good_run.log \
+	  --seed $(OWN_SEED) --macros $(BIST_MACROS) > $(BIST_BAD_DIR)/good.log 2>&1 || good=$$?; \
+	$(PYTHON) scripts/bist_gate.py --bench $(BIST_BAD_DIR)/obj/Vbist_gate_tb --log $(BIST_BAD_DIR)/bad_run.log \
+	  --seed $(OWN_SEED) --macros $(BIST_MACROS) > $(BIST_BAD_DIR)/bad.log 2>&1 || bad=$$?; \
+	echo "kit models:"; cat $(BIST_BAD_DIR)/good.log; \
+	echo "$(BIST_BAD_INSTANCE) with A_DOUT[$(BIST_BAD_BIT)] stuck at 0:"; cat $(BIST_BAD_DIR)/bad.log; \
+	pattern="BIST_FAIL 0x0*$$(printf '%x' $$((1 << $(BIST_BAD_FAIL_BIT))))\b"; \
+	if [ $$good -eq 0 ] && grep -q 'bist_fail 0,' $(BIST_BAD_DIR)/good.log \
+	  && [ $$bad -ne 0 ] && grep -q 'bist_fail 1,' $(BIST_BAD_DIR)/bad.log && grep -qE "$$pattern" $(BIST_BAD_DIR)/bad.log \
+	  && grep -q '^$(BIST_MACROS) macros tested' $(BIST_BAD_DIR)/bad.log; then \
+	  echo "PASS bist-gate-negative: bist_fail 0 on the kit's models, 1 with the stuck bit"; \
+	else echo "FAIL bist-gate-negative"; exit 1; fi
+	@# the macro count, against one macro more than the chip has
+	@! $(PYTHON) scripts/bist_gate.py --bench $(OWN_DIR)/bist/obj/Vbist_gate_tb --log $(BIST_BAD_DIR)/count_run.log \
+	  --seed $(OWN_SEED) --macros $$(($(BIST_MACROS) + 1)) > $(BIST_BAD_DIR)/count.log 2>&1
+	@grep -E "^$(BIST_MACROS) macros seen, $$(($(BIST_MACROS) + 1)) expected" $(BIST_BAD_DIR)/count.log
+
+.PHONY: bist-gate-negative
+
+# Pad list of the routed layout as a fragment of the integration notes, held to the specification's
+# ring and to the package.
+PAD_DEF ?= $(OWN_DEF)
+PAD_LIST := doc/pad_list.rst
+PAD_DIR := build/pads
+PAD_LIBERTY := $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+PAD_PLAN := --pads 96 --supply 24 --bonded 96 --edges 30 18 30 18 --package-pins 128 --package "128-pin LQFP"
+PAD_BOND := $(shell echo 'source flow/settings.tcl; puts $$bondpad_master' | tclsh)
+pad_list = $(PYTHON) scripts/pad_list.py --def $(1) --lef $(OWN_LEFS) --liberty $(PAD_LIBERTY) \
+	--rtl rtl/$(TOP).sv --top $(TOP) --bond-pad $(PAD_BOND) $(PAD_PLAN) --out $(2)
+
+pad-list:
+	$(call pad_list,$(PAD_DEF),$(PAD_LIST))
+
+# a DEF without the spi_mosi pad, and one whose spi_mosi pad sits on a net that is no port
+pad-list-negative:
+	@mkdir -p $(PAD_DIR)
+	@sed '/^ *- u_pad_spi_mosi\.u_cell /d' $(PAD_DEF) > $(PAD_DIR)/missing.def
+	@sed 's/^\( *\)- spi_mosi ( PIN spi_mosi )/\1- spare_net ( PIN spi_mosi )/' $(PAD_DEF) > $(PAD_DIR)/unknown.def
+	@failed=0; \
+	for item in 'missing|95 pads, 96 planned' 'unknown|signal spare_net is unknown'; do \
+	  name=$${item%%|*}; pattern=$${item#*|}; \
+	  status=0; $(call pad_list,$(PAD_DIR)/$$name.def,$(PAD_DIR)/$$name.rst) > $(PAD_DIR)/$$name.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "$$pattern" $(PAD_DIR)/$$name.log; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "$$verdict $$name: $$(grep -m1 "$$pattern" $(PAD_DIR)/$$name.log || tail -1 $(PAD_DIR)/$$name.log)"; \
+	done; \
+	test $$failed -eq 0
+
+# Excerpts of the timing reports for the run records; RUN names the run (make timing-excerpts
+# RUN=signoff-3).
+TIMING_EXCERPTS := runs/timing
+
+timing-excerpts: timing-reports
+	@test -n "$(RUN)" || { echo "RUN names the run of these reports, for example RUN=signoff-3"; exit 1; }
+	$(PYTHON) scripts/timing_excerpts.py --reports $(TIMING_DIR) --modes $(TIMING_MODES) \
+	  --corners $(TIMING_CORNERS) --run $(RUN) --out $(TIMING_EXCERPTS)
+
+# a report without its hold path
+timing-excerpts-negative: timing-reports
+	@mkdir -p $(TIMING_DIR)/bad
+	@for report in $(TIMING_REPORTS); do cp $$report $(TIMING_DIR)/bad/; done
+	@sed -i '/^== hold path func slow/,$$d' $(TIMING_DIR)/bad/func_slow.rpt
+	@status=0; $(PYTHON) scripts/timing_excerpts.py --reports $(TIMING_DIR)/bad --modes $(TIMING_MODES) \
+	  --corners $(TIMING_CORNERS) --run route-0 --out $(TIMING_DIR)/bad/excerpts > $(TIMING_DIR)/bad/run.log 2>&1 \
+	  || status=$$?; \
+	grep -m1 'no hold path section' $(TIMING_DIR)/bad/run.log && test $$status -ne 0
+
+# Figures of one run for the integration notes, from the full sign-off report, the logs of the own
+# checks, the timing reports and the chain file; RUN names the run.
+INTEGRATION_FIGURES := doc/integration_figures.rst
+SIGNOFF_REPORT ?= build/signoff/full/report.json
+integration_figures = $(PYTHON) scripts/integration_figures.py --run $(1) --signoff $(SIGNOFF_REPORT) \
+	--idle-log $(2) --bist-log $(OWN_DIR)/bist-gate.log --timing $(TIMING_DIR) --chains $(OWN_CHAINS) --out $(3)
+
+integration-figures: $(TIMING_REPORTS)
+	@test -n "$(RUN)" || { echo "RUN names the run of these figures, for example RUN=signoff-3"; exit 1; }
+	$(call integration_figures,$(RUN),$(OWN_DIR)/idle-power.log,$(INTEGRATION_FIGURES))
+
+# an idle-power log whose check failed
+integration-figures-negative: $(TIMING_REPORTS)
+	@mkdir -p $(OWN_BAD)
+	@sed 's/^OWN idle-power PASS /OWN idle-power FAIL /' $(OWN_DIR)/idle-power.log > $(OWN_BAD)/idle-power.log
+	@status=0; $(call integration_figures,route-0,$(OWN_BAD)/idle-power.log,$(OWN_BAD)/figures.rst) \
+	  > $(OWN_BAD)/figures.log 2>&1 || status=$$?; \
+	grep -m1 'no passing idle-power result' $(OWN_BAD)/figures.log && test $$status -ne 0
+
+.PHONY: pad-list pad-list-negative timing-excerpts timing-excerpts-negative integration-figures \
+	integration-figures-negative

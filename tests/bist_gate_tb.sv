@@ -150,6 +150,7 @@ module bist_gate_tb;
       if (done_cycle - start_cycle > LIMIT_CYCLES)
         fail($sformatf("BIST took %0d cycles, more than %0d", done_cycle - start_cycle, LIMIT_CYCLES));
       repeat (4) @(posedge clk);
+      $display("FIGURE bist_fail %b", bist_fail);
       if (bist_fail !== 1'b0)
         fail($sformatf("bist_fail is %b", bist_fail));
       reg_read(REG_STATUS, status);
@@ -167,3 +168,47 @@ module bist_gate_tb;
   end
 
 endmodule
+
+// BIST accesses seen at the pins of each macro model
+module bist_macro_monitor (
+  input wire       A_BIST_CLK,
+  input wire       A_BIST_EN,
+  input wire       A_BIST_MEN,
+  input wire       A_BIST_WEN,
+  input wire       A_BIST_REN,
+  input wire [7:0] A_BIST_ADDR
+);
+
+  int           writes = 0;
+  int           reads = 0;
+  logic [255:0] written = '0;
+  logic [255:0] read_back = '0;
+
+  // Accesses are counted only after the reset, because the first clock edge samples the collar's
+  // random start state before its reset has taken effect.
+  always @(posedge A_BIST_CLK)
+    if (bist_gate_tb.rst_n === 1'b1 && A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1) begin
+      if (A_BIST_WEN === 1'b1) begin
+        writes++;
+        written[A_BIST_ADDR] = 1'b1;
+      end
+      if (A_BIST_REN === 1'b1) begin
+        reads++;
+        read_back[A_BIST_ADDR] = 1'b1;
+      end
+    end
+
+  final
+    $display("MACRO writes %0d reads %0d addresses written %0d read %0d of %0d at %m",
+             writes, reads, $countones(written), $countones(read_back), 1 << $bits(A_BIST_ADDR));
+
+endmodule
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist bist_macro_monitor u_bist_monitor (.*);
+bind RM_IHPSG13_1P_256x48_c2_bm_bist bist_macro_monitor u_bist_monitor (.*);
+bind RM_IHPSG13_1P_256x64_c2_bm_bist bist_macro_monitor u_bist_monitor (.*);
+
+// a macro model planted in place of the kit's, named by make
+`ifdef STUCK_MODEL
+bind `STUCK_MODEL bist_macro_monitor u_bist_monitor (.*);
+`endif

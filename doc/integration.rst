@@ -1,0 +1,385 @@
+Diffarreation-ROC integration notes
+===================================
+
+.. include:: integration_figures.rst
+
+Diffarreation-ROC is a pad-limited die of 3,052 x 2,089 um in IHP SG13G2 with
+a ring of 96 pads, each with a 70 x 70 um bond pad outside its cell, bonded
+into a 128-pin LQFP. The core runs from 1.2 V and the pads from 3.3 V. These
+notes give what the package, the front-end card and the test floor must
+provide. The function is given in the specification and the ports and
+registers in the interface description.
+
+Figures that depend on the layout are those of the run |run| (records in
+runs/). ``make integration-figures RUN=NAME`` writes them into these notes
+from the full sign-off report, the logs of the project's own checks, the
+timing reports and the scan chain file of that run, and fails when one of
+them is missing or did not pass.
+
+Pad list
+--------
+
+Every pad is an I/O cell of the kit, 80 um wide and 180 um deep, with its
+bond pad on the die side of the seal ring. Signal inputs use
+``sg13g2_IOPadIn`` and the outputs use ``sg13g2_IOPadOut30mA``, the cell
+with the least delay into the board's 10 pF. Each supply pad feeds one of four
+nets that run round the whole ring, so the core and I/O supplies are shared
+by all edges. The corner cells are 180 x 180 um and carry no pad.
+
+Pads are numbered clockwise as seen from above, starting at the north-west
+corner: the north edge from west to east, the east edge from north to south,
+the south edge from east to west and the west edge from south to north. The
+positions are the bond pad centres in the die's coordinates, with the origin
+at the south-west corner of the die.
+
+.. include:: pad_list.rst
+
+The table is written from the routed DEF by ``make pad-list``
+(scripts/pad_list.py). The signal of a pad is the net on its pad pin, which
+must be a port of ``roc_chip``, and the net of a supply pad is the one on the
+kit cell's supply pin that faces the pad. A pad counts as bonded when a bond
+pad on the same net abuts its outer edge. The script fails when the number of
+pads, of supply pads, of bonded pads or of pads on an edge is not the one the
+specification plans, when a pad's signal is unknown, or when a port, the DEF
+and the pad cell disagree on a direction. ``make pad-list-negative`` shows it
+failing on a DEF without the ``spi_mosi`` pad and on one whose ``spi_mosi``
+pad sits on a net that is not a port.
+
+Board timing
+------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - direction
+     - frequency
+     - use
+   * - ``clk``
+     - west
+     - in
+     - 135 MHz, 25 MHz in scan shift
+     - core clock
+   * - ``adc_a_clk`` to ``adc_d_clk``
+     - south (a, b), north (c, d)
+     - in
+     - 80 MHz
+     - forwarded by each ADC with its data, asynchronous to ``clk`` and to
+       each other
+   * - ``out_clk``
+     - east
+     - out
+     - 67.5 MHz, half of ``clk``
+     - forwarded with the output port
+
+The inputs are timed with a 1.0 ns transition at their pins and the outputs
+into 10 pF. The SPI clock is not a clock of the chip, because SPI is sampled in the
+``clk`` domain.
+
+ADC inputs
+~~~~~~~~~~
+
+Each ADC's ``adc_x_data[9:0]`` and ``adc_x_frame`` are captured at the rising
+edge of its own ``adc_x_clk`` and timed against that edge at the chip's pins.
+A word launched at one
+rising edge must arrive at the pins no earlier than 1.0 ns and no later than
+5.0 ns after that edge, counting the ADC's clock to output and the difference
+between the card's clock and data traces. The chip captures it at the next
+rising edge, 12.5 ns later, so the word must be stable at the pins from 7.5 ns
+before the capture edge until 1.0 ns after it.
+
+The slack of the layout in the functional mode is the amount by which the ADC
+may exceed it: a setup slack lets the latest arrival grow beyond 5.0 ns, and
+a hold slack lets the earliest arrival fall below 1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - corner
+     - worst slack over the four ports (ns)
+     - run
+   * - setup, latest arrival 5.0 ns
+     - slow
+     - |adc_setup_slack|
+     - |run|
+   * - hold, earliest arrival 1.0 ns
+     - fast
+     - |adc_hold_slack|
+     - |run|
+
+Each receiver writes its words into a FIFO that the core reads on ``clk``,
+so the phase of an ADC clock against ``clk`` is free. The card must keep the
+frame bits of the four ADCs within 40 ns of each other at the pins, because
+the lanes take their common sample time from the frame bits (the
+specification, Sample time and lanes).
+
+Output port
+~~~~~~~~~~~
+
+``out_clk`` is the divided core clock, inverted and forwarded from the same
+pad ring edge as the data. ``out_data[11:0]`` and ``out_valid`` change at the
+falling edge of ``out_clk`` and are sampled by the receiving FPGA at the next
+rising edge, half a period (7.407 ns) later. The FPGA's input registers need
+5.5 ns of setup and -1.0 ns of hold at its pins, with 10 pF on each output.
+These are the output constraints of the functional mode, taken against
+``out_clk`` at the chip's own pad, so the board traces of clock and data must
+match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - corner
+     - worst slack (ns)
+     - run
+   * - setup at the FPGA, 5.5 ns
+     - slow
+     - |out_setup_slack|
+     - |run|
+   * - hold at the FPGA, -1.0 ns
+     - fast
+     - |out_hold_slack|
+     - |run|
+
+A setup slack can be spent on the difference between the clock and data
+traces, or on an FPGA that needs more than 5.5 ns. Records are sent as four
+words, most significant first, and ``out_valid`` is low in the gaps. The
+framing that the receiver must follow is given in the specification (Ring and
+output port).
+
+SPI
+~~~
+
+The SPI slave works in mode 0 at up to 10 MHz. ``spi_sclk``, ``spi_cs_n`` and
+``spi_mosi`` enter through one two-stage synchronizer in the ``clk`` domain,
+and the slave detects each SCLK edge from the synchronized levels, which gives
+13.5 samples per SCLK period at 10 MHz. SCLK must stay high and low for at
+least two core periods (14.8 ns) each, so that the synchronizer takes each
+level at least once. Because ``spi_mosi`` passes the
+same synchronizer as ``spi_sclk``, it must be stable from one core period
+before to one core period after each rising SCLK edge, which mode 0 gives
+with a wide margin at 10 MHz.
+
+``spi_miso`` changes at the third rising edge of ``clk`` after the falling
+SCLK edge has reached the synchronizer. The constraints bound the path from
+the pins to the synchronizer to 7.0 ns and the path from the ``spi_miso``
+register to its pin to 10.0 ns, both without the clock insertion delay, which
+is nearly the same at both registers. ``spi_miso`` is therefore valid at most
+7.0 + 3 x 7.407 + 10.0 = 39.2 ns after the falling SCLK edge. At 10 MHz this leaves 10.8 ns of the 50 ns low
+phase to the board and to the master's input setup. ``spi_miso`` is low while
+``spi_cs_n`` is high. ``spi_cs_n`` must stay high for at least two SCLK
+periods between frames.
+
+``bist_done`` and ``bist_fail`` are read by the board as levels. They are
+bounded to 10.0 ns from their registers to their pins and have no timing
+relation to any pin.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - release
+   * - ``rst_n`` low
+     - 100 ns (13 core periods, 8 ADC periods), with ``clk`` running
+     - two-stage synchronizer in the ``clk`` domain, in each ADC clock
+       domain for the receivers' write sides and in the ``clk`` domain again
+       for their read sides
+   * - RX_RESET bit set
+     - 50 ns (4 ADC periods) with the ADC clock running
+     - the same synchronizers of its receiver
+
+``rst_n`` is asserted asynchronously at the registers, so the reset takes
+effect as soon as the pin falls. The first SPI frame must start at least 20
+core cycles after ``rst_n`` rises, since the SPI slave ignores frames for 16
+core cycles after its reset is released, and the reset and pin synchronizers
+add up to four more. An RX_RESET bit is set and cleared by two SPI writes,
+which are always further apart than its minimum length. With ``test_mode``
+high the synchronizers are bypassed, so ``rst_n`` is also released at once.
+
+Power
+-----
+
+The core supply (VDD, VSS) and the I/O supply (IOVDD, IOVSS) have six pads
+each. Every figure below is taken with the extracted wires of the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+     - corner
+     - run
+   * - full-load power of the chip at 5% channel occupancy, macros and pads
+       included
+     - |power_total|
+     - sign-off power check, mode |power_mode|, |power_window|
+     - |power_corner|
+     - |run|
+   * - standard-cell power at full load
+     - |idle_load|
+     - own idle-power check, load window
+     - |idle_corner|
+     - |run|
+   * - standard-cell power at idle (readout disabled, ADCs sending
+       pedestal)
+     - |idle_idle|
+     - own idle-power check, idle window
+     - |idle_corner|
+     - |run|
+   * - idle over full load, at most 15%
+     - |idle_ratio|
+     - own idle-power check
+     - |idle_corner|
+     - |run|
+   * - static IR drop on VDD, at most 3%
+     - |ir_vdd|
+     - sign-off IR check, at the power above
+     - |power_corner|
+     - |run|
+   * - static IR drop on VSS, at most 3%
+     - |ir_vss|
+     - sign-off IR check, at the power above
+     - |power_corner|
+     - |run|
+
+Both power figures take their activity from the workload run of the bench on
+the routed netlist. The sign-off check reads the whole chip over the
+workload's load window. The idle-power check (``make idle-power``) sums the
+sequential, combinational and clock groups of the standard cells only,
+without macros and pads, over the load window and over the idle window that
+follows it, in which readout is disabled and the ADCs send their pedestal.
+The IR drop is static, at the power of the workload, with ideal supplies at
+the six pads of each rail. IOVDD and IOVSS feed no logic cell and are not
+analysed, and the pads' own current is left out of both rails.
+
+Test
+----
+
+Scan
+~~~~
+
+The registers form four scan chains, stitched by location after the first
+global placement. A chain enters on ``adc_x_data[0]`` of one ADC port and
+leaves on one bit of the output port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in
+     - scan out
+     - registers (shift cycles)
+     - lockup latches
+   * - 0
+     - ``adc_a_data[0]``
+     - ``out_data[0]``
+     - |chain0_registers|
+     - |chain0_lockups|
+   * - 1
+     - ``adc_b_data[0]``
+     - ``out_data[1]``
+     - |chain1_registers|
+     - |chain1_lockups|
+   * - 2
+     - ``adc_c_data[0]``
+     - ``out_data[2]``
+     - |chain2_registers|
+     - |chain2_lockups|
+   * - 3
+     - ``adc_d_data[0]``
+     - ``out_data[3]``
+     - |chain3_registers|
+     - |chain3_lockups|
+
+A lockup latch sits where a chain passes from one clock branch to another. It
+passes its bit within the same cycle, so the number of shift cycles is the
+number of registers.
+
+The tester holds ``test_mode`` high for the whole scan test and ``rst_n``
+high, and drives ``clk`` at 25 MHz (40 ns). With ``test_mode`` high the ADC
+clocks and the divided clock are replaced by ``clk``, the reset synchronizers
+are bypassed and ``out_data[3:0]`` carry the chain outputs. ``scan_en`` high
+shifts the chains by one register per rising edge of ``clk``, and
+``scan_en`` low captures. Every input and output is timed against ``clk``
+at its pad in this mode: inputs may change from 0 to 10 ns after a rising
+edge of ``clk``, and outputs are valid from 10 ns before the next rising edge
+until that edge. The ADC clock pins are not used while ``test_mode`` is high.
+``scan_en`` has no effect while ``test_mode`` is low, and both must be held
+low on the card.
+
+BIST
+~~~~
+
+The memory BIST runs March C- on all ten macros in parallel, first with a
+solid and then with a checkerboard background, at the full 135 MHz. It is
+started over SPI with readout off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - action
+     - SPI frame
+   * - 1
+     - release ``rst_n`` and wait 20 core cycles, or stop readout and wait
+       until STATUS bit 1 (busy) reads 0
+     -
+   * - 2
+     - write 1 to BIST (0x0006); BIST starts 3 to 6 core cycles after the
+       32nd rising SCLK edge, and ``bist_done`` and ``bist_fail`` fall
+     - ``1``, ``000 0000 0000 0110``, ``0x0001``
+   * - 3
+     - wait for ``bist_done`` high, or poll STATUS (0x0008) for bit 3
+     - read of 0x0008: ``0``, ``000 0000 0000 1000``, 8 turnaround bits,
+       16 data bits on ``spi_miso``
+   * - 4
+     - read ``bist_fail``, or STATUS bit 4, and the fail bit of each macro in
+       BIST_FAIL (0x0009)
+     - read of 0x0009
+   * - 5
+     - write the templates again before the next run
+     - one pair of writes a template word
+
+``bist_done`` and ``bist_fail`` keep their values until the next start or
+reset, and ``bist_fail`` is valid once ``bist_done`` is high. A start during
+readout, during the drain or while BIST runs is refused and counted in
+REFUSED. BIST leaves March data in the macros and clears the hit buffer and
+ring pointers at its end.
+
+The gate-level simulation of the routed netlist (``make bist-gate``) starts
+BIST over SPI and measures |bist_cycles| core cycles from the last SCLK edge
+of the write to ``bist_done``, against the limit of 40,000 cycles. At the
+pins of each of the ten macros it sees all of its 256 addresses written and
+read back by the BIST port. ``make bist-gate-negative`` repeats the run with a copy
+of one hit buffer's model in which one data output bit is stuck at 0, and
+passes only when that run raises ``bist_fail`` with the macro's BIST_FAIL bit
+while the run on the kit's models does not.
+
+Timing reports
+--------------
+
+``make timing-reports`` writes the worst paths of the func, shift and bist
+modes at the slow and fast corners from the routed database and its
+extracted wires into build/timing/: for each mode and corner the worst
+slack, total negative slack and failing endpoints of setup and hold, the
+worst slack of each board interface, the worst endpoints of each path group
+and the worst setup and hold path, once with the clock network as a delay
+and once with its tree. ``make timing-excerpts RUN=NAME`` cuts the summary,
+the interface lines and the two worst paths of each mode and corner into
+runs/timing/ for the run records. The board timing slacks in these notes
+come from these reports.
+
+The reports take the flow's own extraction, with the capacitance scaled for
+each corner as the sign-off command scales it. The sign-off command extracts
+the layout again and times it itself, so its slacks can differ slightly from
+these.
