@@ -86,10 +86,6 @@ set band(south) [list $die_lx [expr {$die_ly + $ring_offset}] $die_ux [expr {$di
 set band(north) [list $die_lx [expr {$die_uy - $ring_depth}] $die_ux [expr {$die_uy - $ring_offset}]]
 set band(west) [list [expr {$die_lx + $ring_offset}] $die_ly [expr {$die_lx + $ring_depth}] $die_uy]
 set band(east) [list [expr {$die_ux - $ring_depth}] $die_ly [expr {$die_ux - $ring_offset}] $die_uy]
-set outer(south) [list $die_lx $die_ly $die_ux [expr {$die_ly + $ring_offset}]]
-set outer(north) [list $die_lx [expr {$die_uy - $ring_offset}] $die_ux $die_uy]
-set outer(west) [list $die_lx $die_ly [expr {$die_lx + $ring_offset}] $die_uy]
-set outer(east) [list [expr {$die_ux - $ring_offset}] $die_ly $die_ux $die_uy]
 set fillers {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_Filler* [[$inst getMaster] getName]]} {
@@ -131,9 +127,13 @@ foreach edge {south north east west} {
       if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
         fail "port $token has no pin"
         incr wrong
-      } elseif {![inside [box_um [[lindex [$bterm getBPins] 0] getBBox]] $outer($edge)]} {
-        fail "port $token has its pin off the $edge edge"
-        incr wrong
+      } else {
+        set bpin [lindex [$bterm getBPins] 0]
+        set layers [lsort -unique [lmap pin_box [$bpin getBoxes] {[$pin_box getTechLayer] getName}]]
+        if {$layers ne $top_signal_layer || ![inside [box_um [$bpin getBBox]] [box_um [[$inst findITerm pad] getBBox]]]} {
+          fail "port $token is not on the pad pin of its pad cell on $top_signal_layer"
+          incr wrong
+        }
       }
     }
     if {$previous ne ""} {
@@ -156,7 +156,7 @@ foreach edge {south north east west} {
     set previous [list $box $supply]
   }
   if {$wrong == 0} {
-    pass "$edge edge: [llength $found] pads in order, fillers beside supply pads, ports on the edge"
+    pass "$edge edge: [llength $found] pads in order, fillers beside supply pads, ports on their pad pins"
   }
 }
 foreach name {sw se ne nw} {
