@@ -193,6 +193,30 @@ Findings after the RTL freeze
        lane, which is contention.
      - latency unit test, runs "unequal offsets" and "mixed offsets": 34
        cycles on the frozen RTL, 22 after the fix
+   * - The bench did not see the adc_a_clk pad inverted (a drawn mutant). It
+       moves lane A's capture 6.25 ns earlier, which still falls inside the
+       input window, and no run put another lane's frame bits more than
+       24 ns after those of the reference.
+     - minor
+     - The bench's ADCs drive each word only inside the input window of the
+       interface and its complement outside it. A sweep of 24 enables sends
+       the frame bits 39 ns apart, lane A first and lane D last, and places
+       the reference's frame bit in each 24th of the clk period. Lane D
+       reads its frame bit five or six cycles after the reference and must
+       stay in the sort. With lane A's capture 6.25 ns earlier it reads it
+       seven cycles after at some phases and times out.
+     - ``phases``, last 24 runs, and the sign-off mutants check
+   * - The bench did not see the write gate of receiver C held open (a drawn
+       mutant). The FIFO fills while readout is off, and the warm-up
+       discards what it holds.
+     - minor
+     - Receiver C is reset with readout off and its ADC clock stopped, and
+       lanes C and D are enabled. The FIFO must stay empty, so lane C leaves
+       the sort as the warm-up ends and lane D gives S from its first frame
+       bit of the run, which is aimed 30 ns after the earliest that can count
+       and checked exactly. A FIFO that took words keeps lane C in the sort
+       for up to eight more cycles, and S moves to the next frame.
+     - ``stopclk``, last run, and the sign-off mutants check
 
 Open weaknesses
 ---------------
@@ -210,20 +234,26 @@ Open weaknesses
      - minor
      - Such a window is dropped and counted. A deeper store costs 320
        flip-flops per sample of depth, and the occupancy of the chip makes the
-       case rare.
-     - not yet tested
-   * - Five drawn mutants survive the bench: the adc_a_clk pad inverted, the
-       write gate of receiver C held open, the reset bypass of receiver B's
-       write side held off, the first stage of receiver A's pointer
+       case rare. At the ADC rate a lane closes at most eight windows in four
+       sample times, and the model's fit order drops none at W = 6 in any
+       bench run. In test mode a receiver passes a word in every core cycle,
+       and the case arises.
+     - ``testmode``, second run: eight windows of lane A, and then of lane
+       C, close within about ten cycles. The last of each is dropped, and
+       the trailer and DROPPED count exactly the two that the model's fit
+       order drops.
+   * - Three drawn mutants survive the bench: the reset bypass of receiver
+       B's write side held off, the first stage of receiver A's write pointer
        synchronizer without reset, and the template read data loaded in the
        wrong cycle.
      - minor
-     - None of them changes what is seen at the pins within the interface's
-       rules. The inverted ADC clock moves capture by 6.25 ns inside the
-       input window. The open write gate only fills the FIFO while readout is
-       off, and the warm-up discards it. The held-off bypass delays a
-       release in test mode by two cycles, which only scan chains could
-       show. The unreset synchronizer stage is refreshed before the first
-       word is read. The template read register already holds the word a
-       cycle before it is taken.
-     - sign-off mutants: 26 of 30 and 19 of 20 caught
+     - None of them changes what is seen at the pins or in the registers.
+       The held-off bypass delays the release of receiver B's write side in
+       test mode by two cycles. The FIFO it fills is emptied by the warm-up,
+       so only the scan chains could show it. The unreset stage samples the
+       write pointer, which the same reset holds at 0, in every cycle of the
+       reset, and the core clock must run during a reset. The template read
+       register already holds the word a cycle before it is taken.
+     - sign-off mutants check: 28 of 30 and 19 of 20 caught, against 26 and
+       19 before the sweep of ``phases`` and the receiver C run of
+       ``stopclk``

@@ -22,8 +22,13 @@ NONE = 0xFFFFFFFF
 FLAG_CONTENDED = 1
 FLAG_QUIET = 2
 FLAG_NO_RUN = 4
+FLAG_EXACT_START = 8
 
-SEGMENT_WORDS = 24
+SEGMENT_WORDS = 25
+
+# core and ADC clock periods, for the cycle in which a word reaches the window store
+CORE_PERIOD_NS = 7.407
+ADC_PERIOD_NS = 12.5
 
 # sample times between the paused pairs of the cfd run
 PAUSE_SPACING = 30
@@ -88,6 +93,8 @@ class Segment:
         self.event = NONE
         self.after = "keep"
         self.quiet_frames = 0
+        self.test_mode = False
+        self.dropped = 0
 
     def pulse(self, lane, channel, start, amplitude, short=False):
         """Pulse starting at sample time start after S, in steps of 1/8."""
@@ -123,6 +130,23 @@ class Segment:
     def start(self):
         return (self.time_start & 0xFFF) << 8
 
+    def word_cycle(self, sample, channel):
+        if self.test_mode:
+            return model.test_mode_cycle(sample, channel)
+        return int((8 * sample + channel) * ADC_PERIOD_NS / CORE_PERIOD_NS)
+
+    def fit_drops(self, hits):
+        """Hits whose windows the fit drops, the same for a cycle of skew either way."""
+        dropped = set()
+        for lane in self.hit_lanes:
+            windows = [(h.window_end, h.channel) for h in hits if h.lane == lane]
+            found = [model.fit_order(windows, self.word_cycle, W, skew) for skew in (-1, 0, 1)]
+            if found[0] != found[1] or found[1] != found[2]:
+                raise RuntimeError("%s: dropped windows of lane %d depend on a cycle: %s"
+                                   % (self.name, lane, found))
+            dropped.update((lane, end, channel) for end, channel in found[1])
+        return [h for h in hits if (h.lane, h.window_end, h.channel) in dropped]
+
     def compute(self):
         self.hits = model.run_hits(self.stream(), self.configs, W, self.hit_lanes)
         reference = [(h.index, h.lane, h.channel, h.fine, h.charge, h.saturated, h.pileup)
@@ -134,6 +158,11 @@ class Segment:
                       h.pileup) for h in shifted]
             if other != reference:
                 raise RuntimeError("%s: hits change when S moves by %d" % (self.name, shift))
+        lost = self.fit_drops(self.hits)
+        self.hits = [h for h in self.hits if h not in lost]
+        self.dropped = len(lost)
+        if self.dropped and not self.test_mode:
+            raise RuntimeError("%s: %d windows dropped at the ADC rate" % (self.name, self.dropped))
         # the flat tail must give no further hit
         for lane in range(4):
             for channel in range(8):
@@ -304,7 +333,12 @@ def case_phases(rng):
                 segment.pulse(lane, channel, t + phase, amplitude)
         segment.compute()
         segments.append(segment)
-    return segments
+
+    # short runs with the frame bits 39 ns apart, one for each enable of the sweep
+    skew = Segment("skew", 50, configs, k=14)
+    skew.add_marker()
+    skew.compute()
+    return segments + [skew]
 
 
 def case_stopclk(rng):
@@ -326,7 +360,16 @@ def case_stopclk(rng):
     random_pulses(two, rng, 0.012, 20, 300)
     two.hit_lanes = (1, 3)
     two.compute()
-    return [one, reference, two]
+
+    # lanes C and D enabled, receiver C reset and its ADC clock stopped
+    empty = Segment("empty_c", 80, lane_configs(), lane_en=0xC)
+    empty.add_marker()
+    random_pulses(empty, rng, 0.012, 20, 60, lanes=(3,))
+    empty.hit_lanes = (3,)
+    empty.header_lanes = 0x8
+    empty.flags = FLAG_EXACT_START
+    empty.compute()
+    return [one, reference, two, empty]
 
 
 def case_wrap(rng):
@@ -741,6 +784,7 @@ SCAN_VISIBLE = 0xFF0FF0FF0FF0
 
 def case_testmode(rng):
     segment = Segment("scan", 150, lane_configs())
+    segment.test_mode = True
     segment.add_marker()
     for lane in range(4):
         for number in range(3):
@@ -756,7 +800,28 @@ def case_testmode(rng):
         raise RuntimeError("testmode: a timestamp reaches 240")
     if set(h.lane for h in segment.hits) != {0, 1, 2, 3}:
         raise RuntimeError("testmode: a lane without hits")
-    return [segment]
+
+    # Fit queue. In test mode a lane takes one word a cycle, so windows that close on
+    # one sample time reach the fit one cycle apart and each waits five cycles longer
+    # than the one before. Eight windows of a lane within about ten cycles leave the
+    # last one waiting until its first sample has left the store.
+    burst = Segment("fit_queue", 150, lane_configs())
+    burst.test_mode = True
+    burst.add_marker()
+    for lane, late, index in ((0, (1,), 40), (2, (0, 1, 4), 80)):
+        for channel in range(8):
+            burst.pulse(lane, channel, index + (channel in late) + 0.25, 200 + 37 * channel)
+    burst.compute()
+    shown = [h.word(0) & SCAN_VISIBLE for h in burst.hits]
+    if len(set(shown)) != len(shown):
+        raise RuntimeError("fit_queue: two hits alike without out_data[3:0]")
+    lost = sorted((h.lane, h.channel) for h in burst.fit_drops(
+        model.run_hits(burst.stream(), burst.configs, W, burst.hit_lanes)))
+    if lost != [(0, 1), (2, 4)]:
+        raise RuntimeError("fit_queue: the fit drops %s" % lost)
+    if max(h.index for h in burst.hits) >= 240:
+        raise RuntimeError("fit_queue: a timestamp reaches 240")
+    return [segment, burst]
 
 
 RUNS = [
@@ -910,7 +975,7 @@ def build_run(name, segments, rng):
             segment.time_start, segment.k, segment.lane_en, segment.header_lanes,
             sum(1 << l for l in segment.hit_lanes), segment.flags, segment.event,
             segment.frames - HEAD, W,
-        ] + segment.marker_index)
+        ] + segment.marker_index + [segment.dropped])
         for j in range(segment.frames):
             for lane in range(4):
                 value = 0
@@ -924,6 +989,8 @@ def build_run(name, segments, rng):
         note = "segment %d %s: %d sample times, %d hits, %d writes, %d reads" % (
             number, segment.name, segment.frames - HEAD, len(hit_words), len(seg_writes),
             len(seg_reads))
+        if segment.dropped:
+            note += ", %d dropped by the fit" % segment.dropped
         if hasattr(segment, "occupancy"):
             note += ", occupancy %.4f" % segment.occupancy
         notes.append(note)

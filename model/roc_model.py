@@ -295,6 +295,79 @@ def run_hits(stream, configs, window, lanes=(0, 1, 2, 3)):
     return hits
 
 
+def queue_depth(window):
+    return 8 if window >= 6 else 16
+
+
+def fit_order(windows, word_cycle, window, skew=0):
+    """Windows of one lane that the fit drops.
+
+    windows holds (end, channel) for each fit request, end being the sample time of
+    its last sample. word_cycle(sample, channel) is the core cycle in which that word
+    is counted in the window store, which is also the cycle of a request that closes
+    on it. A fit takes W cycles. The store keeps W + 3 samples of a channel, so a
+    window is dropped once its channel has taken four more samples before its fit
+    starts, either at the head of the queue or in the first fit cycle. skew moves
+    those later samples by whole cycles, to test the margin of a case.
+    """
+    if not windows:
+        return set()
+    requests = {}
+    for end, channel in windows:
+        requests.setdefault(word_cycle(end, channel), []).append((end, channel))
+    for cycle, found in requests.items():
+        if len(found) > 1:
+            raise ValueError("two requests in cycle %d: %s" % (cycle, found))
+
+    def taken(entry, cycle):
+        end, channel = entry
+        count = 0
+        while word_cycle(end + count + 1, channel) + skew <= cycle:
+            count += 1
+        return count
+
+    depth = queue_depth(window)
+    queue = []
+    fit = None
+    dropped = set()
+    cycle = min(requests)
+    last = max(requests)
+    while cycle <= last or queue or fit is not None:
+        incoming = requests.get(cycle, [None])[0]
+        stale = fit is not None and fit[1] == 0 and taken(fit[0], cycle) >= 4
+        fit_end = fit is not None and (stale or fit[1] == window - 1)
+        fit_free = fit is None or fit_end
+        head_stale = bool(queue) and taken(queue[0], cycle) >= 4
+        take_queue = fit_free and bool(queue) and not head_stale
+        take_request = fit_free and not queue and incoming is not None
+        if stale:
+            dropped.add(fit[0])
+        if head_stale:
+            dropped.add(queue[0])
+        full = len(queue) == depth
+        if fit_free:
+            source = queue[0] if take_queue else (incoming if take_request else None)
+            next_fit = (source, 0) if source is not None else None
+        else:
+            next_fit = (fit[0], fit[1] + 1)
+        popped = take_queue or head_stale
+        if popped:
+            queue.pop(0)
+        if incoming is not None and not take_request:
+            if not full or popped:
+                queue.append(incoming)
+            else:
+                dropped.add(incoming)
+        fit = next_fit
+        cycle += 1
+    return dropped
+
+
+def test_mode_cycle(sample, channel):
+    """Store cycle of a word in test mode, where the receivers take one word a cycle."""
+    return 8 * sample + channel
+
+
 def occupancy(stream, configs, lanes=(0, 1, 2, 3)):
     """Fraction of samples above threshold over the channels of the lanes."""
     above = 0

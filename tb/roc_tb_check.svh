@@ -181,6 +181,9 @@
       end
       if (learned < -1 || learned > 1)
         fail($sformatf("sample time S is %0d frames off the predicted one", learned));
+      else if ((seg[run_segment].flags & FLAG_EXACT_START) && learned != 0)
+        fail($sformatf("sample time S is %0d frames off the predicted one, which the run aims at",
+                       learned));
       offset = learned;
       offset_known = 1'b1;
     end
@@ -255,7 +258,7 @@
         fail($sformatf("frame %0d CRC %04h, computed %04h", frames_seen, trailer[15:0], crc));
     end
     if (!partial || trailer_ok)
-      dropped_sum += trailer[31:16];
+      dropped_sum += trailer[31:16] & shown[31:16];
 
     // hits
     for (int i = 1; i < last; i++) begin
@@ -364,8 +367,11 @@
     if (!bist_started)
       check(bist_done === 1'b0 && bist_fail === 1'b0, "bist pins high without a BIST run");
     if (!(seg[run_segment].flags & FLAG_CONTENDED)) begin
-      if (dropped_sum != 0)
-        fail($sformatf("%0d hits dropped in an uncontended run", dropped_sum));
+      if (dropped_sum != seg[run_segment].dropped)
+        fail($sformatf("%0d hits dropped in an uncontended run, the model drops %0d", dropped_sum,
+                       seg[run_segment].dropped));
+      if (missing != 0)
+        fail($sformatf("%0d hits missing in an uncontended run", missing));
       if (late_hits != 0)
         fail($sformatf("%0d late hits in an uncontended run", late_hits));
     end

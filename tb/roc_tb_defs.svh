@@ -34,8 +34,13 @@
   localparam real SCLK_HALF_NS = 50.0;
   localparam real CS_GAP_NS = 200.0;
 
-  // adc timing: one source for all four ADCs, frame bits within 40 ns
+  // Adc timing: one source for all four ADCs, frame bits within 40 ns. Each
+  // word is valid at the pins from 5.0 ns after one rising edge to 1.0 ns
+  // after the next, the input window of the interface, and the bench drives
+  // the complement in between.
   localparam real ADC_PERIOD_NS = 12.5;
+  localparam real ADC_HOLD_NS = 1.0;
+  localparam real ADC_SETUP_NS = 5.0;
   localparam real ADC_DATA_DELAY_NS = 3.0;
   localparam real FRAME_PERIOD_NS = 100.0;
   real adc_phase_ns [4] = '{2.5, 0.0, 1.5, 4.0};
@@ -50,11 +55,12 @@
   localparam int WARMUP_CYCLES = 32;
 
   // case data
-  localparam int SEG_WORDS = 24;
+  localparam int SEG_WORDS = 25;
   localparam int PAUSE_SPACING = 30;
   localparam int FLAG_CONTENDED = 1;
   localparam int FLAG_QUIET = 2;
   localparam int FLAG_NO_RUN = 4;
+  localparam int FLAG_EXACT_START = 8;
 
   logic [31:0] seg_mem    [0:1023];
   logic [79:0] adc_mem    [0:16383];
@@ -87,6 +93,7 @@
     int length;
     int window;
     int marker [4];
+    int dropped;
   } segment_t;
 
   segment_t seg [0:31];
@@ -150,8 +157,11 @@
   endtask
 
   task automatic load_cases(string name);
+    string root;
     string dir;
-    dir = {"tests/cases/", name, "/"};
+    if (!$value$plusargs("cases=%s", root))
+      root = "tests/cases";
+    dir = {root, "/", name, "/"};
     segments = 0;
     load_file("seg", {dir, "seg.hex"});
     load_file("adc", {dir, "adc.hex"});
@@ -189,6 +199,7 @@
       seg[s].window        = seg_mem[b + 19];
       for (int l = 0; l < 4; l++)
         seg[s].marker[l] = seg_mem[b + 20 + l];
+      seg[s].dropped       = seg_mem[b + 24];
     end
   endtask
 

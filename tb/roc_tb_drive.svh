@@ -22,7 +22,7 @@
       end
     end
 
-    // word v is captured at edge v and driven 3 ns after edge v - 1
+    // word v is captured at edge v and valid from 5 ns after edge v - 1
     always @(posedge adc_clk[lane]) begin
       longint edge_number;
       longint word;
@@ -32,7 +32,10 @@
       word = edge_number + 1 - adc_word_offset[lane] - adc_lag[lane];
       frame = word >>> 3;
       channel = int'(word & 7);
-      #(ADC_DATA_DELAY_NS);
+      #(ADC_HOLD_NS);
+      adc_frame[lane] = ~adc_frame[lane];
+      adc_data[lane] = ~adc_data[lane];
+      #(ADC_SETUP_NS - ADC_HOLD_NS);
       adc_frame[lane] = (channel == 0);
       adc_data[lane] = adc_sample(lane, frame, channel);
     end

@@ -303,12 +303,13 @@
   endtask
 
   // The warm-up end is aimed between the frame bits of two lanes in the
-  // first three runs and at random in the others.
+  // first three runs and at random in the others. The last segment serves
+  // the sweep below.
   task automatic test_phases();
     int order [4];
     configure(0);
     order = '{1, 0, 3, 2};
-    for (int s = 0; s < segments; s++) begin
+    for (int s = 0; s < segments - 1; s++) begin
       longint frame;
       real aim;
       frame = frame_now(0) + 45;
@@ -321,6 +322,49 @@
       wait_index(seg[s].length + 4);
       stop_readout(s);
       check_counters();
+    end
+    skew_sweep(segments - 1);
+  endtask
+
+  // Frame bits 39 ns apart at the pins, lane A first and lane D last, as the
+  // card may send them. Lane D reads its frame bit five or six cycles after
+  // the reference, depending on the phase of the frame bits to clk, and stays
+  // in the sort at every phase. Each enable puts the reference's frame bit
+  // into another of SKEW_BINS parts of the clk period until all are taken.
+  localparam int SKEW_BINS = 24;
+
+  task automatic skew_sweep(int s);
+    bit taken [SKEW_BINS];
+    foreach (taken[b])
+      taken[b] = 1'b0;
+    configure(s);
+    for (int run = 0; run < SKEW_BINS; run++) begin
+      longint frame;
+      int shift;
+      int bin;
+      bit found;
+      frame = frame_now(0) + 45;
+      found = 1'b0;
+      while (!found) begin
+        for (int j = 0; j < 8 && !found; j++) begin
+          real cycles;
+          cycles = (adc_phase_ns[0] + real'(8 * frame + j) * ADC_PERIOD_NS) / period_ns - 0.5;
+          bin = int'($floor((cycles - $floor(cycles)) * SKEW_BINS));
+          if (!taken[bin]) begin
+            found = 1'b1;
+            shift = j;
+          end
+        end
+        if (!found)
+          frame++;
+      end
+      taken[bin] = 1'b1;
+      for (int l = 0; l < 4; l++)
+        adc_word_offset[l] = shift + l;
+      start_readout(s, frame_bit_time(0, frame) + RX_LATENCY_NS - 50.0);
+      expect_field(REG_STATUS, 16'hFF03, 16'h0F01, "frame bits 39 ns apart");
+      wait_index(seg[s].length + 4);
+      stop_readout(s);
     end
   endtask
 
@@ -361,6 +405,42 @@
     wait_index(seg[2].length + 4);
     stop_readout(2);
     check_counters();
+
+    // Receiver C is reset with readout off and its ADC clock then stops, so its
+    // FIFO stays empty, lane C leaves the sort as the warm-up ends, and lane D
+    // takes over as the reference with its first frame bit of the run. The
+    // reset is released where a FIFO that took words anyway would hold its
+    // frame bit among the last of eight, which would keep lane C in the sort
+    // for up to eight cycles more. Lane D's frame bit is aimed 30 ns after the
+    // earliest that can count, and S must be exactly that frame.
+    configure(3);
+    reg_write(REG_RX_RESET, 16'h0004);
+    release_receiver(2, 3);
+    #(300.0);
+    adc_run[2] = 1'b0;
+    start_readout(3, frame_bit_time(3, frame_now(3) + 45) + RX_LATENCY_NS - 30.0);
+    wait_cycles(200);
+    expect_field(REG_STATUS, 16'hFF03, 16'h4801, "receiver C reset and stopped");
+    wait_index(seg[3].length + 4);
+    stop_readout(3);
+    check_counters();
+    adc_run[2] = 1'b1;
+  endtask
+
+  // RX_RESET cleared so that the write side of the receiver leaves reset at
+  // the ADC edge before the one that captures the given channel. The write
+  // takes effect three to four cycles after the 32nd SCLK edge, which is
+  // placed so that the clear falls 2.5 to 10 ns after an ADC edge and the
+  // synchronizer releases at the second edge after that one.
+  task automatic release_receiver(int lane, int channel);
+    longint edge_number;
+    real first;
+    edge_number = longint'($ceil(($realtime + 4000.0 - adc_phase_ns[lane]) / ADC_PERIOD_NS));
+    while (((edge_number + 3 - adc_word_offset[lane] - adc_lag[lane]) & 7) != channel)
+      edge_number++;
+    first = adc_phase_ns[lane] + real'(edge_number) * ADC_PERIOD_NS;
+    #(first - 19.75 - 63.0 * SCLK_HALF_NS - $realtime);
+    reg_write(REG_RX_RESET, 16'h0000);
   endtask
 
   task automatic test_wrap();
@@ -422,19 +502,24 @@
   endtask
 
   // Test mode with scan_en low: the ADC clocks stop, and the receivers take
-  // the words on clk.
+  // the words on clk. The second run closes eight windows of lane A, and
+  // then of lane C, within about ten cycles, and the fit drops the last of
+  // each.
   task automatic test_testmode();
     for (int l = 0; l < 4; l++)
       adc_run[l] = 1'b0;
     test_mode = 1'b1;
     chip_reset(200.0);
-    configure(0);
-    start_readout(0);
-    wait_cycles(100);
-    expect_field(REG_STATUS, 16'hFF03, 16'h0F01, "test mode");
-    wait_index(seg[0].length + 4);
-    stop_readout(0);
-    check_counters();
+    for (int s = 0; s < segments; s++) begin
+      configure(s);
+      start_readout(s);
+      wait_cycles(100);
+      expect_field(REG_STATUS, 16'hFF03, 16'h0F01, "test mode");
+      wait_index(seg[s].length + 4);
+      stop_readout(s);
+      check_counters();
+    end
+    check(seg[segments - 1].dropped > 0, "no fit queue run");
   endtask
 
   task automatic test_sparse();

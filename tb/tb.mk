@@ -18,7 +18,7 @@ BENCH_MODELS := $(foreach w,32 48 64,$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13
 CASES := tests/cases
 CASE_SOURCES := model/gen_cases.py model/roc_model.py model/roc_templates.py rtl/roc_pkg.sv
 
-.PHONY: cases cases-check bench bench-build
+.PHONY: cases cases-check bench bench-build bench-negative
 
 cases: $(CASE_SOURCES)
 	$(PYTHON) model/gen_cases.py --out $(CASES)
@@ -52,3 +52,20 @@ bench: $(BENCH_DIR)/obj/Vroc_tb
 	  grep -E '^(FIGURE|ERROR)' $(BENCH_DIR)/$$run.log | head -8 || true; \
 	done; \
 	test $$failed -eq 0
+
+# The fit queue run of the test-mode bench, against cases that expect no window
+# dropped where the model drops two. It must fail on the drop count.
+NEGATIVE_DIR := $(BENCH_DIR)/negative
+
+bench-negative: $(BENCH_DIR)/obj/Vroc_tb
+	rm -rf $(NEGATIVE_DIR)
+	mkdir -p $(NEGATIVE_DIR)
+	cp -r $(CASES)/testmode $(NEGATIVE_DIR)/
+	awk '/^\/\// { print; next } { if (line++ == 49) print "00000000"; else print }' \
+	  $(CASES)/testmode/seg.hex > $(NEGATIVE_DIR)/testmode/seg.hex
+	! cmp -s $(CASES)/testmode/seg.hex $(NEGATIVE_DIR)/testmode/seg.hex
+	$(BENCH_DIR)/obj/Vroc_tb +test=testmode +cases=$(NEGATIVE_DIR) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(NEGATIVE_DIR)/testmode.log 2>&1 || true
+	grep -E '^ERROR' $(NEGATIVE_DIR)/testmode.log | head -3
+	grep -q '^ERROR .*2 hits dropped in an uncontended run, the model drops 0' $(NEGATIVE_DIR)/testmode.log
+	test "$$(grep -v '^- ' $(NEGATIVE_DIR)/testmode.log | tail -1)" = "BENCH FAIL"
