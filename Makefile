@@ -50,8 +50,8 @@ $(CORNER_LIB): signoff/corner_lib.py
 	$(PYTHON) signoff/corner_lib.py $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib $@
 
 FORCE:
-.PHONY: FORCE synth equiv equiv-placed place early check signoff validate \
-	check-validate check-cases check-unit check-bench check-place check-floorplan check-equiv-placed check-early
+.PHONY: FORCE synth equiv equiv-placed place early check signoff validate drc-extra \
+	check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-equiv-placed check-early
 
 # synthesis folder, or a trial at another fit window depth (make synth WINDOW=4)
 ifdef WINDOW
@@ -98,8 +98,16 @@ signoff: $(CORNER_LIB) route gds views $(foreach corner,slow typ fast,build/pnr/
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# The kit's extra DRC rules, which every other run leaves out on this die, once
+# on the closed layout: the same configuration with them on.
+drc-extra: $(CORNER_LIB) gds
+	@mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > build/signoff/roc_extra.toml
+	grep -q '^extra_rules = true$$' build/signoff/roc_extra.toml
+	signoff run build/signoff/roc_extra.toml -j $(SIGNOFF_JOBS) --only drc --out build/signoff/drc_extra
+
 # CI set, each check run on its own so that one failure does not hide the others
-CHECKS := check-validate check-cases check-unit check-bench check-place check-floorplan check-equiv-placed check-early
+CHECKS := check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-equiv-placed check-early
 
 check-validate: validate
 
@@ -113,6 +121,8 @@ check-place: place
 check-cases: cases-check unit-cases-check
 
 check-unit: unit unit-negative
+
+check-bench-negative: bench-negative
 
 check-equiv-placed: equiv-placed
 
