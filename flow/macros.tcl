@@ -102,10 +102,10 @@ put_macro $lower $x [snap [expr {$centre - $frame_channel / 2.0 - $height}] $row
 put_macro $upper $x [snap_up [expr {$centre + $frame_channel / 2.0}] $row_height] \
   [orient_for [$upper getMaster] south]
 
-# Rows go only where the macros stand, and the halos are hard blockages, so
-# that every row height keeps some row. A row macro has no halo on its strip
-# side, where the escape strip gives the room.
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Rows are cut only at the clearance round each macro, and the halos are hard
+# blockages, so that every row height keeps some row. A row macro has no halo
+# on its strip side, where the escape strip gives the room.
+cut_rows -halo_width_x $macro_row_clearance -halo_width_y $macro_row_clearance
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue

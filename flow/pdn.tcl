@@ -37,6 +37,42 @@ add_pdn_connect -grid sram_grid -layers [list $sram_strap_layer [lindex $mesh_la
 
 pdngen
 
+# Cell rails clear of the macros. The rows stop short of them, and a rail that
+# reaches one is a row cut wrongly, which the router would take as shorts.
+set block [ord::get_db_block]
+set rail_layer_object [[ord::get_db_tech] findLayer $rail_layer]
+set space [dbu $rail_clearance]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
+  }
+}
+set close 0
+foreach net_name [list $power_net $ground_net] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $rail_layer_object} {
+        continue
+      }
+      foreach inst $macros {
+        set macro [$inst getBBox]
+        if {[$box xMin] < [$macro xMax] + $space && [$box xMax] > [$macro xMin] - $space &&
+            [$box yMin] < [$macro yMax] + $space && [$box yMax] > [$macro yMin] - $space} {
+          if {$close < 5} {
+            puts [format "%s rail (%.2f %.2f) (%.2f %.2f) within %.2f um of %s" $net_name \
+              [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $rail_clearance [$inst getName]]
+          }
+          incr close
+        }
+      }
+    }
+  }
+}
+if {$close > 0} {
+  error "$close cell rails within $rail_clearance um of a macro"
+}
+
 # every supply pin on its net, every net whole
 set unconnected 0
 foreach inst [[ord::get_db_block] getInsts] {
