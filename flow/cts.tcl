@@ -235,14 +235,6 @@ puts "after the tree\n[timing_summary]"
 # tolerance short of the earliest other clk register at the slow corner. They
 # stop short rather than beyond it, because every ns in front of the divider
 # adds to the divided clock's insertion.
-proc clock_midpoint {scene pin} {
-  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clk arrival at [get_full_name $pin] in $scene"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
 proc delay_clock_pin {pin sinks scene target} {
   set name [get_full_name $pin]
   lassign [centre [$::block findInst [get_full_name [get_property $pin instance]]]] x y

@@ -118,6 +118,12 @@ set tracks {
 # and the routes from the adc pads
 set strip_depth 80
 set macro_halo 40
+# Rows stop this far from every macro, on a row macro's strip side too. The
+# memories draw Metal1, Activ, NWell and their SRAM marker up to the outline,
+# and a cell's rails, taps and NWell reach past its own, so a row that abuts a
+# macro breaks M1.b, M1.e, NW.b1 and Cnt.c.SRAM. The cell NWell reaches 0.39 um
+# past the VDD rail and NW.b1 asks 1.8 um of PWell, rounded up to whole sites.
+set macro_row_clearance 2.4
 # channel between the two frame buffers, for the frame assembler and port
 set frame_channel 200
 set macro_rows(south) {
@@ -163,6 +169,8 @@ set sram_strap_layer Metal5
 set sram_strap_width 2
 set sram_strap_pitch 20
 set sram_strap_offset 5
+# least gap between a cell rail and a macro
+set rail_clearance 1.0
 
 # scan
 set scan_swap {
@@ -260,14 +268,17 @@ set repair_cap_margin 15
 # Detailed routing repeats exactly at a fixed thread count too.
 set route_threads 8
 set route_time_limit 5400
-# gap between a cell rail's end and a macro, in the halo
-set rail_clearance 1.0
 # filler cells only: the kit's decap cells break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# eco on the routed wires, which are extracted at nominal capacitance;
-# sign-off takes 12% more at the slow corner, which the margins cover
-set eco_setup_margin 0.15
+# eco on the routed wires, with the capacitance that sign-off takes at the
+# slow corner (flow.mk scales the SPEF of each corner the same way)
+set eco_cap_scale 1.12
+set eco_setup_margin 0.1
+# the divider's lead on the latest clk register after the eco, inside the clk
+# skew limit of 0.7 ns, and the shortest cell a delay cell may become
+set divider_lead 0.45
+set divider_delay_shortest sg13g2_buf_1
 
 # finish
 set rcx_rules $kit_platform/IHP_rcx_patterns.rules

@@ -114,6 +114,15 @@ proc clock_arrivals {scene} {
   return $found
 }
 
+# clk arrival at one pin, midway between the early and the late arrival
+proc clock_midpoint {scene pin} {
+  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 # insertion and skew of each clock, over registers and macro clock pins
 proc clock_summary {scene} {
   set block [ord::get_db_block]
