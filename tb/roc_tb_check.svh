@@ -36,7 +36,7 @@
   byte         seen [logic [47:0]];
 
   // out_data[3:0] carry the scan outputs in test mode: 0 in RTL, the chain ends
-  // in a netlist with scan, so they are left out of every compare there
+  // in a netlist with scan, so every record taken in test mode has them cleared
   localparam logic [47:0] SCAN_HIDDEN = 48'h00F_00F_00F_00F;
 
   function automatic logic [47:0] visible(logic [47:0] record);
@@ -121,7 +121,7 @@
         low_words = 0;
         if (word_count == 4) begin
           word_count = 0;
-          take_record({words[0], words[1], words[2], words[3]}, record_gap, record_cycle);
+          take_record(visible({words[0], words[1], words[2], words[3]}), record_gap, record_cycle);
         end
       end else begin
         if (out_valid !== 1'b0)
