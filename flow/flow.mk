@@ -93,6 +93,12 @@ $(PNR_DIR)/9_finish.png: $(ROUTED_DEF) flow/picture.tcl flow/settings.tcl
 
 route: $(ROUTED_DEF) $(ROUTED_NETLIST) $(PNR_DIR)/9_finish.png
 
+# the small picture of the routed chip that the README shows
+routed-picture: $(PNR_DIR)/9_finish.png
+	convert $< -resize 640x -colors 64 runs/routed.png
+
+.PHONY: routed-picture
+
 $(addprefix pnr-,$(ROUTE_STAGES)): pnr-%: $(PNR_DIR)/%.odb
 
 # The routed chip: no marker of the router's own check, and timing one corner
