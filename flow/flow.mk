@@ -168,8 +168,10 @@ $(FINAL_DIR)/roc_chip_unfilled.gds: $(ROUTED_DEF) $(FINAL_DIR)/sealring.gds flow
 
 # The kit's fill script takes TopMetal1 and TopMetal2. Its Activ and GatPoly
 # step had not ended after half an hour on a die of this size, and its 1 um
-# squares left Metal3 to Metal5 under their density, so flow/fill.py tiles
-# those layers in the room that the cells and wires leave.
+# squares left Metal3 to Metal5 under their density, so flow/fill.py fills
+# Activ, GatPoly and Metal1 to Metal5. It runs on the layout's thread count.
+FILL_THREADS := $(shell echo 'source flow/settings.tcl; puts $$threads' | tclsh)
+
 $(FINAL_DIR)/roc_chip_topmetal.gds: $(FINAL_DIR)/roc_chip_unfilled.gds
 	$(KLAYOUT_KIT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/filler.py \
 	  -rd output_file=$(abspath $@) -rd no_activ -rd no_metal $(abspath $<) > $(FINAL_DIR)/fill_topmetal.log 2>&1 \
@@ -178,12 +180,28 @@ $(FINAL_DIR)/roc_chip_topmetal.gds: $(FINAL_DIR)/roc_chip_unfilled.gds
 
 $(FINAL_GDS): $(FINAL_DIR)/roc_chip_topmetal.gds flow/fill.py
 	klayout -b -r flow/fill.py -rd input_file=$< -rd output_file=$@ -rd top=$(TOP) -rd seal_cell=sealring_top \
-	  > $(FINAL_DIR)/fill.log 2>&1 || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
-	tail -1 $(FINAL_DIR)/fill.log
+	  -rd threads=$(FILL_THREADS) > $(FINAL_DIR)/fill.log 2>&1 || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
+	grep -E '^(Activ|Metal|wrote) ' $(FINAL_DIR)/fill.log
+
+# The kit's deck, without density and extra rules, on a window of the filled
+# chip, for example make drc-window DRC_WINDOW="0 1600 700 2089". Markers
+# within 2 um of the window's edge come from cut shapes and are listed apart.
+DRC_WINDOW ?= 0 0 700 500
+DRC_WINDOW_JOBS ?= 4
+drc-window: $(FINAL_GDS)
+	$(PYTHON) flow/drc_window.py $(FINAL_GDS) $(DRC_WINDOW) build/drc_window/window --jobs $(DRC_WINDOW_JOBS)
+
+# Seen to fail: a Metal2 fill square planted 0.2 um beside a Metal2 wire must
+# be found as M2Fil.c.
+drc-window-negative: $(FINAL_GDS)
+	@mkdir -p build/drc_window
+	! $(PYTHON) flow/drc_window.py $(FINAL_GDS) 800 600 1000 800 build/drc_window/negative --plant \
+	  --jobs $(DRC_WINDOW_JOBS) > build/drc_window/negative.log 2>&1
+	grep -E '^M2Fil\.c +[1-9]' build/drc_window/negative.log
 
 gds: $(FINAL_GDS)
 
-.PHONY: gds
+.PHONY: gds drc-window drc-window-negative
 
 # hand-off views: GDS, routed DEF, LEF, netlist, Liberty and SPEF at each
 # corner, the constraints of each mode
