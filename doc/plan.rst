@@ -601,7 +601,8 @@ Cell count
        - 60,489
 
   The lanes take most of the growth: the fit is 5,400 cells, the CFD 2,350
-  and the window store 2,270.
+  and the window store 2,270. The watermark change after the freeze (see RTL
+  freeze) adds about 160 cells to each lane, 61,100 in all by the same count.
 
 SRAM read
   7.407 - 0.2 (uncertainty) - 5.32 x 1.05 (clock to output with 5% OCV)

@@ -91,3 +91,53 @@ before the clock tree use ideal clocks.
      - 0 (router)
      - 
 
+   * - signoff-3
+     - b98f9fe
+     - full sign-off
+     - +0.096
+     - 0.00
+     - +0.070
+     - 0
+     - 2,337 markers
+     - 1,301,681 cells
+   * - route-3
+     - 290bbb5 to 4d3dbeb
+     - detailed route, ECO, partial sign-off runs
+     - +0.425
+     - 0.00
+     - +0.047
+     - 0
+     - 0 (router)
+     - 
+   * - signoff-4
+     - 0ba5e1b
+     - full sign-off
+     - +0.480
+     - 0.00
+     - +0.056
+     - 0
+     - 522 markers, all fill
+     - 1,299,740 cells
+   * - gatesim-1
+     - a284b33
+     - sign-off gatesim alone
+     -
+     -
+     -
+     -
+     -
+     - 24 of 24 runs pass
+   * - decks-1
+     - bd58c45
+     - sign-off drc and lvs alone
+     -
+     -
+     -
+     -
+     - 0 markers, LVS clean
+     - 
+
+runs/timing/ holds excerpts of the timing reports of the signoff-4 layout
+(``make timing-excerpts RUN=signoff-4``), which the flow's own extraction
+gives; sign-off times its own extraction. runs/routed.png is made by
+``make routed-picture`` from the routed layout of signoff-4.
