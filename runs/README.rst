@@ -136,8 +136,18 @@ before the clock tree use ideal clocks.
      -
      - 0 markers, LVS clean
      - 
+   * - signoff-5
+     - 1997a1c
+     - full sign-off, SIGNOFF PASS
+     - +0.480
+     - 0.00
+     - +0.056
+     - 0
+     - 0 markers
+     - 1,299,740 cells
 
-runs/timing/ holds excerpts of the timing reports of the signoff-4 layout
-(``make timing-excerpts RUN=signoff-4``), which the flow's own extraction
+runs/timing/ holds excerpts of the timing reports of the signoff-5 layout
+(``make timing-excerpts RUN=signoff-5``), which the flow's own extraction
 gives; sign-off times its own extraction. runs/routed.png is made by
-``make routed-picture`` from the routed layout of signoff-4.
+``make routed-picture`` from the routed layout of signoff-4, which
+signoff-5 repeats exactly.
