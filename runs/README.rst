@@ -145,6 +145,24 @@ before the clock tree use ideal clocks.
      - 0
      - 0 markers
      - 1,299,740 cells
+   * - drc-extra-1
+     - 1997a1c
+     - sign-off drc alone, the kit's extra rules on
+     -
+     -
+     -
+     -
+     - 0 markers, 863 rules
+     -
+   * - release-trial-1
+     - 1997a1c
+     - full sign-off with the release bars
+     - +0.480
+     - 0.00
+     - +0.056
+     - 0
+     - 0 markers
+     - SIGNOFF PASS
 
 runs/timing/ holds excerpts of the timing reports of the signoff-5 layout
 (``make timing-excerpts RUN=signoff-5``), which the flow's own extraction
