@@ -163,9 +163,18 @@ before the clock tree use ideal clocks.
      - 0
      - 0 markers
      - SIGNOFF PASS
+   * - signoff-6
+     - 7a3fdb2
+     - full sign-off with the release bars, release 1.0
+     - +0.480
+     - 0.00
+     - +0.056
+     - 0
+     - 0 markers
+     - SIGNOFF PASS
 
-runs/timing/ holds excerpts of the timing reports of the signoff-5 layout
-(``make timing-excerpts RUN=signoff-5``), which the flow's own extraction
+runs/timing/ holds excerpts of the timing reports of the signoff-6 layout
+(``make timing-excerpts RUN=signoff-6``), which the flow's own extraction
 gives; sign-off times its own extraction. runs/routed.png is made by
 ``make routed-picture`` from the routed layout of signoff-4, which
-signoff-5 repeats exactly.
+signoff-5 and signoff-6 repeat exactly.
