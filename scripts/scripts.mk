@@ -268,3 +268,21 @@ integration-figures-negative: $(TIMING_REPORTS)
 
 .PHONY: pad-list pad-list-negative timing-excerpts timing-excerpts-negative integration-figures \
 	integration-figures-negative
+
+# Hold multiplexers of the synthesized netlist, by unit and by enable. The count stops on a
+# cell whose function it cannot read, which the negative run shows with a made-up cell.
+HOLD_MUX_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+HOLD_MUX = $(PYTHON) scripts/hold_mux.py --lib $(HOLD_MUX_LIB)
+
+.PHONY: hold-mux hold-mux-negative
+
+hold-mux: $(SYNTH_NETLIST)
+	$(HOLD_MUX) $< --out $(SYNTH_DIR)/hold_mux.txt --groups $(SYNTH_DIR)/hold_mux_groups.csv \
+	  --registers $(SYNTH_DIR)/hold_mux_registers.csv
+
+hold-mux-negative: $(SYNTH_NETLIST)
+	sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nand2_9 /' $< > $(SYNTH_DIR)/hold_mux_bad.v
+	grep -q '^  sg13g2_nand2_9 ' $(SYNTH_DIR)/hold_mux_bad.v
+	if $(HOLD_MUX) $(SYNTH_DIR)/hold_mux_bad.v --out $(SYNTH_DIR)/hold_mux_bad.txt > $(SYNTH_DIR)/hold_mux_bad.log 2>&1; then \
+	  echo "the count took an unknown cell"; exit 1; fi
+	grep 'no function for cell sg13g2_nand2_9' $(SYNTH_DIR)/hold_mux_bad.log
