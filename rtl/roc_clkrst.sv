@@ -2,6 +2,7 @@ module roc_clkrst (
   input  logic       clk_pad,
   input  logic       rst_pad_n,
   input  logic       test_mode,
+  input  logic       scan_en,
   input  logic [3:0] adc_clk_pad,
   input  logic [3:0] lane_clk_en,
   input  logic       back_clk_en,
@@ -10,7 +11,8 @@ module roc_clkrst (
   output logic [3:0] clk_lane,
   output logic       clk_back,
   output logic [3:0] adc_clk,
-  output logic       rst_n
+  output logic       rst_n,
+  output logic       gate_open
 );
 
   assign clk = clk_pad;
@@ -35,5 +37,10 @@ module roc_clkrst (
     .test_mode (test_mode),
     .rst_n_out (rst_n)
   );
+
+  // The register gates open for scan shift, and also in reset so that each register behind a
+  // closed gate still sees clock edges while its reset is low, as a simulator needs when the
+  // reset is already low at start-up.
+  assign gate_open = (test_mode & scan_en) | ~rst_n;
 
 endmodule

@@ -28,6 +28,7 @@ module roc_core
   logic       clk_back;
   logic [3:0] adc_clk_int;
   logic       core_rst_n;
+  logic       gate_open;
   logic [3:0] lane_clk_en;
   logic       back_clk_en;
 
@@ -35,6 +36,7 @@ module roc_core
     .clk_pad     (clk),
     .rst_pad_n   (rst_n),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .adc_clk_pad (adc_clk),
     .lane_clk_en (lane_clk_en),
     .back_clk_en (back_clk_en),
@@ -42,7 +44,8 @@ module roc_core
     .clk_lane    (clk_lane),
     .clk_back    (clk_back),
     .adc_clk     (adc_clk_int),
-    .rst_n       (core_rst_n)
+    .rst_n       (core_rst_n),
+    .gate_open   (gate_open)
   );
 
   // spi bus
@@ -56,6 +59,7 @@ module roc_core
   roc_spi u_spi (
     .clk        (clk_free),
     .rst_n      (core_rst_n),
+    .gate_open  (gate_open),
     .spi_sclk   (spi_sclk),
     .spi_cs_n   (spi_cs_n),
     .spi_mosi   (spi_mosi),
@@ -100,6 +104,7 @@ module roc_core
   roc_regs u_regs (
     .clk           (clk_free),
     .rst_n         (core_rst_n),
+    .gate_open     (gate_open),
     .bus_wr        (bus_wr),
     .bus_rd        (bus_rd),
     .bus_addr      (bus_addr),
@@ -294,6 +299,7 @@ module roc_core
   roc_lane #(.LANE(2'd0)) u_lane_a (
     .clk         (clk_lane[0]),
     .rst_n       (core_rst_n),
+    .gate_open   (gate_open),
     .cfg_f       (cfg_f[3:0]),
     .cfg_d       (cfg_d[1:0]),
     .cfg_p       (cfg_p[1:0]),
@@ -339,6 +345,7 @@ module roc_core
   roc_lane #(.LANE(2'd1)) u_lane_b (
     .clk         (clk_lane[1]),
     .rst_n       (core_rst_n),
+    .gate_open   (gate_open),
     .cfg_f       (cfg_f[7:4]),
     .cfg_d       (cfg_d[3:2]),
     .cfg_p       (cfg_p[3:2]),
@@ -384,6 +391,7 @@ module roc_core
   roc_lane #(.LANE(2'd2)) u_lane_c (
     .clk         (clk_lane[2]),
     .rst_n       (core_rst_n),
+    .gate_open   (gate_open),
     .cfg_f       (cfg_f[11:8]),
     .cfg_d       (cfg_d[5:4]),
     .cfg_p       (cfg_p[5:4]),
@@ -429,6 +437,7 @@ module roc_core
   roc_lane #(.LANE(2'd3)) u_lane_d (
     .clk         (clk_lane[3]),
     .rst_n       (core_rst_n),
+    .gate_open   (gate_open),
     .cfg_f       (cfg_f[15:12]),
     .cfg_d       (cfg_d[7:6]),
     .cfg_p       (cfg_p[7:6]),
@@ -500,6 +509,7 @@ module roc_core
   roc_frame u_frame (
     .clk           (clk_back),
     .rst_n         (core_rst_n),
+    .gate_open     (gate_open),
     .test_mode     (test_mode),
     .frame_k       (frame_k),
     .time_start    (time_start),

@@ -4,6 +4,7 @@ module roc_frame
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
+  input  logic                 gate_open,
 
   input  logic [3:0]           frame_k,
   input  logic [TS_BITS-1:0]   time_start,
@@ -84,6 +85,7 @@ module roc_frame
   roc_frame_assembler u_assembler (
     .clk           (clk),
     .rst_n         (rst_n),
+    .gate_open    (gate_open),
     .frame_k       (frame_k),
     .time_start    (time_start),
     .started       (started),
@@ -116,44 +118,68 @@ module roc_frame
   logic              read_select;
   logic              conflict;
   logic              write_done;
+  logic              record_accept;
 
-  assign ring_full    = (write_pointer - read_pointer) == 10'd512;
-  assign conflict     = write_valid & read_request & (write_address[8] == read_pointer[8]);
-  assign write_done   = write_valid & ~conflict;
-  assign record_ready = (~write_valid | write_done) & ~ring_full;
+  // full when the write pointer is one lap ahead
+  assign ring_full     = (write_pointer[8:0] == read_pointer[8:0]) & (write_pointer[9] ^ read_pointer[9]);
+  assign conflict      = write_valid & read_request & (write_address[8] == read_pointer[8]);
+  assign write_done    = write_valid & ~conflict;
+  assign record_ready  = (~write_valid | write_done) & ~ring_full;
+  assign record_accept = record_valid & record_ready;
 
-  // write stage, so that the macro pins are driven from registers
+  // Write stage, so that the macro pins are driven from registers. It keeps its
+  // enables because its load follows the end-of-run close, which comes from the lanes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer  <= '0;
-      commit_pointer <= '0;
-      read_pointer   <= '0;
-      read_select    <= 1'b0;
-      write_valid    <= 1'b0;
-      write_address  <= '0;
-      write_data     <= '0;
+      write_pointer <= '0;
+      write_valid   <= 1'b0;
+      write_address <= '0;
+      write_data    <= '0;
     end else if (bist_end) begin
-      write_pointer  <= '0;
+      write_pointer <= '0;
+      write_valid   <= 1'b0;
+    end else if (record_accept) begin
+      write_valid   <= 1'b1;
+      write_address <= write_pointer[8:0];
+      write_data    <= record;
+      write_pointer <= write_pointer + 10'd1;
+    end else if (write_done) begin
+      write_valid <= 1'b0;
+    end
+  end
+
+  // commit and read pointers, cleared at the end of bist
+  logic commit_load;
+  logic commit_clk;
+  logic read_load;
+  logic read_clk;
+
+  assign commit_load = bist_end | write_done;
+  assign read_load   = bist_end | read_request;
+
+  roc_clock_gate u_commit_gate (.clk(clk), .en(commit_load), .test_en(gate_open), .gclk(commit_clk));
+  roc_clock_gate u_read_gate (.clk(clk), .en(read_load), .test_en(gate_open), .gclk(read_clk));
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       commit_pointer <= '0;
-      read_pointer   <= '0;
-      read_select    <= 1'b0;
-      write_valid    <= 1'b0;
+    end else if (bist_end) begin
+      commit_pointer <= '0;
     end else begin
-      if (record_valid && record_ready) begin
-        write_valid   <= 1'b1;
-        write_address <= write_pointer[8:0];
-        write_data    <= record;
-        write_pointer <= write_pointer + 10'd1;
-      end else if (write_done) begin
-        write_valid <= 1'b0;
-      end
-      if (write_done) begin
-        commit_pointer <= commit_pointer + 10'd1;
-      end
-      if (read_request) begin
-        read_pointer <= read_pointer + 10'd1;
-        read_select  <= read_pointer[8];
-      end
+      commit_pointer <= commit_pointer + 10'd1;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      read_select  <= 1'b0;
+    end else if (bist_end) begin
+      read_pointer <= '0;
+      read_select  <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer + 10'd1;
+      read_select  <= read_pointer[8];
     end
   end
 
@@ -172,6 +198,7 @@ module roc_frame
   roc_sram #(.WIDTH(64)) u_ring_0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .gate_open  (gate_open),
     .req        (ring_req[0]),
     .we         (~ring_read[0]),
     .addr       (ring_addr[0]),
@@ -190,6 +217,7 @@ module roc_frame
   roc_sram #(.WIDTH(64)) u_ring_1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .gate_open  (gate_open),
     .req        (ring_req[1]),
     .we         (~ring_read[1]),
     .addr       (ring_addr[1]),
@@ -214,6 +242,7 @@ module roc_frame
   roc_frame_port u_port (
     .clk            (clk),
     .rst_n          (rst_n),
+    .gate_open     (gate_open),
     .word_clk       (word_clk),
     .word_slot      (clk_div2),
     .run_start      (run_start),

@@ -3,6 +3,7 @@ module roc_frame_assembler
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 gate_open,
 
   input  logic [3:0]           frame_k,
   input  logic [TS_BITS-1:0]   time_start,
@@ -134,12 +135,10 @@ module roc_frame_assembler
       frame_start  <= '0;
       frame_last   <= '0;
       frame_number <= '0;
-      hit_count    <= '0;
       crc          <= 16'hFFFF;
     end else if (run_start) begin
       state        <= STATE_IDLE;
       frame_number <= '0;
-      hit_count    <= '0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -153,15 +152,13 @@ module roc_frame_assembler
         end
         STATE_HEADER: begin
           if (write_header) begin
-            state     <= STATE_OPEN;
-            hit_count <= '0;
-            crc       <= crc_body;
+            state <= STATE_OPEN;
+            crc   <= crc_body;
           end
         end
         default: begin
           if (write_hit) begin
-            hit_count <= hit_count + 16'd1;
-            crc       <= crc_body;
+            crc <= crc_body;
           end else if (write_trailer) begin
             if (end_close) begin
               state <= STATE_IDLE;
@@ -175,6 +172,24 @@ module roc_frame_assembler
           end
         end
       endcase
+    end
+  end
+
+  // hits in the frame
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = run_start | write_header | write_hit;
+
+  roc_clock_gate u_count_gate (.clk(clk), .en(count_load), .test_en(gate_open), .gclk(count_clk));
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_count <= '0;
+    end else if (run_start || write_header) begin
+      hit_count <= '0;
+    end else begin
+      hit_count <= hit_count + 16'd1;
     end
   end
 
@@ -210,14 +225,24 @@ module roc_frame_assembler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold_hit   <= '0;
       hold_later <= 1'b0;
       hold_late  <= 1'b0;
     end else begin
       hold_valid <= ~run_start & (hold_load | (hold_valid & ~write_hit));
-      hold_hit   <= hold_next;
       hold_later <= earlier(frame_last, hold_next[HIT_BITS-1:TS_LSB]);
       hold_late  <= earlier(hold_next[HIT_BITS-1:TS_LSB], frame_start);
+    end
+  end
+
+  logic hold_clk;
+
+  roc_clock_gate u_hold_gate (.clk(clk), .en(hold_load), .test_en(gate_open), .gclk(hold_clk));
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_hit <= '0;
+    end else begin
+      hold_hit <= hit;
     end
   end
 

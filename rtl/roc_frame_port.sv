@@ -3,6 +3,7 @@ module roc_frame_port
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              gate_open,
   input  logic              word_clk,
   input  logic              word_slot,
   input  logic              run_start,
@@ -72,12 +73,10 @@ module roc_frame_port
     if (!rst_n) begin
       active          <= 1'b0;
       word            <= '0;
-      current         <= '0;
       current_trailer <= 1'b0;
       between_frames  <= 1'b1;
       idle_words      <= '0;
       word_valid      <= 1'b0;
-      word_data       <= '0;
       frames_sent     <= '0;
     end else if (clear | run_start) begin
       active          <= 1'b0;
@@ -92,11 +91,6 @@ module roc_frame_port
       if (!record_end) begin
         word       <= word + 2'd1;
         word_valid <= 1'b1;
-        case (word)
-          2'd0:    word_data <= current[35:24];
-          2'd1:    word_data <= current[23:12];
-          default: word_data <= current[11:0];
-        endcase
       end else begin
         if (active) begin
           between_frames <= current_trailer;
@@ -107,17 +101,49 @@ module roc_frame_port
         if (start_record) begin
           active          <= 1'b1;
           word            <= '0;
-          current         <= read_data[35:0];
           current_trailer <= read_data[HIT_BITS];
           idle_words      <= '0;
           word_valid      <= 1'b1;
-          word_data       <= read_data[47:36];
         end else begin
           active     <= 1'b0;
           idle_words <= gap_words + 2'd1;
           word_valid <= 1'b0;
         end
       end
+    end
+  end
+
+  // record and word registers
+  logic current_load;
+  logic current_clk;
+  logic word_data_load;
+  logic word_data_clk;
+
+  assign current_load   = ~clear & ~run_start & start_record;
+  assign word_data_load = ~clear & ~run_start & word_slot & (~record_end | start_record);
+
+  roc_clock_gate u_current_gate (.clk(clk), .en(current_load), .test_en(gate_open), .gclk(current_clk));
+  roc_clock_gate u_word_data_gate (.clk(clk), .en(word_data_load), .test_en(gate_open), .gclk(word_data_clk));
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current <= '0;
+    end else begin
+      current <= read_data[35:0];
+    end
+  end
+
+  always_ff @(posedge word_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_data <= '0;
+    end else if (record_end) begin
+      word_data <= read_data[47:36];
+    end else begin
+      case (word)
+        2'd0:    word_data <= current[35:24];
+        2'd1:    word_data <= current[23:12];
+        default: word_data <= current[11:0];
+      endcase
     end
   end
 

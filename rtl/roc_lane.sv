@@ -5,6 +5,7 @@ module roc_lane
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                gate_open,
 
   // configuration, static while readout runs
   input  logic [3:0]          cfg_f,
@@ -80,6 +81,7 @@ module roc_lane
   roc_lane_front u_front (
     .clk          (clk),
     .rst_n        (rst_n),
+    .gate_open    (gate_open),
     .run          (run),
     .warm         (warm),
     .align        (align),
@@ -112,6 +114,7 @@ module roc_lane
   roc_lane_store #(.DEPTH(W + 3)) u_store (
     .clk           (clk),
     .rst_n         (rst_n),
+    .gate_open     (gate_open),
     .write         (word_valid),
     .write_channel (word_channel),
     .write_sample  (word_sample),
@@ -136,6 +139,7 @@ module roc_lane
   roc_lane_cfd u_cfd (
     .clk             (clk),
     .rst_n           (rst_n),
+    .gate_open       (gate_open),
     .fraction        (cfg_f),
     .offset          (offset),
     .cfg_ped         (cfg_ped),
@@ -171,6 +175,7 @@ module roc_lane
   roc_sram #(.WIDTH(32)) u_tmpl (
     .clk        (clk),
     .rst_n      (rst_n),
+    .gate_open  (gate_open),
     .req        (tmpl_req),
     .we         (tmpl_mem_we),
     .addr       (tmpl_mem_addr),
@@ -197,6 +202,7 @@ module roc_lane
   roc_lane_fit #(.LANE(LANE)) u_fit (
     .clk             (clk),
     .rst_n           (rst_n),
+    .gate_open       (gate_open),
     .cfg_ped         (cfg_ped),
     .sample_time     (sample_time),
     .complete_ts     (complete_ts),
@@ -238,6 +244,7 @@ module roc_lane
   roc_lane_hits u_hits (
     .clk          (clk),
     .rst_n        (rst_n),
+    .gate_open    (gate_open),
     .clear        (bist_end),
     .write_valid  (fit_hit_valid),
     .write_data   (fit_hit_data),
@@ -261,6 +268,7 @@ module roc_lane
   roc_sram #(.WIDTH(48)) u_hitbuf (
     .clk        (clk),
     .rst_n      (rst_n),
+    .gate_open  (gate_open),
     .req        (buffer_req),
     .we         (buffer_we),
     .addr       (buffer_addr),

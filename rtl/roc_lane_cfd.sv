@@ -3,6 +3,7 @@ module roc_lane_cfd
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_open,
 
   input  logic [3:0]  fraction,
   input  logic [1:0]  offset,
@@ -130,10 +131,17 @@ module roc_lane_cfd
 
   for (genvar c = 0; c < 8; c++) begin : g_channel
     logic select;
+    logic select_clk;
+    logic fine_load;
+    logic fine_clk;
 
-    assign select = s_valid && s_channel == 3'(c);
+    assign select    = s_valid && s_channel == 3'(c);
+    assign fine_load = fine_done && fine_channel == 3'(c);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    roc_clock_gate u_gate      (.clk(clk), .en(select),    .test_en(gate_open), .gclk(select_clk));
+    roc_clock_gate u_fine_gate (.clk(clk), .en(fine_load), .test_en(gate_open), .gclk(fine_clk));
+
+    always_ff @(posedge select_clk or negedge rst_n) begin
       if (!rst_n) begin
         y_last[c]    <= '0;
         armed[c]     <= 1'b0;
@@ -142,7 +150,7 @@ module roc_lane_cfd
         lobe[c]      <= 1'b0;
         pileup[c]    <= 1'b0;
         left[c]      <= '0;
-      end else if (select) begin
+      end else begin
         y_last[c] <= y;
         if (s_clear) begin
           armed[c] <= 1'b0;
@@ -167,10 +175,10 @@ module roc_lane_cfd
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge fine_clk or negedge rst_n) begin
       if (!rst_n) begin
         fine[c] <= '0;
-      end else if (fine_done && fine_channel == 3'(c)) begin
+      end else begin
         fine[c] <= fine_value;
       end
     end

@@ -5,6 +5,7 @@ module roc_lane_fit
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                gate_open,
 
   input  logic [79:0]         cfg_ped,
   input  logic [TS_BITS-1:0]  sample_time,
@@ -132,10 +133,19 @@ module roc_lane_fit
   end
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic entry_clk;
+
+    roc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (push && queue_tail == QUEUE_BITS'(i)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         queue[i] <= '0;
-      end else if (push && queue_tail == QUEUE_BITS'(i)) begin
+      end else begin
         queue[i] <= incoming;
       end
     end
@@ -143,25 +153,33 @@ module roc_lane_fit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fit_valid   <= 1'b0;
+      fit_valid <= 1'b0;
+      fit_index <= '0;
+    end else if (fit_free) begin
+      fit_valid <= take_queue | take_request;
+      fit_index <= '0;
+    end else begin
+      fit_index <= fit_index + 3'd1;
+    end
+  end
+
+  logic fit_clk;
+
+  roc_clock_gate u_fit_gate (.clk(clk), .en(take_queue | take_request), .test_en(gate_open), .gclk(fit_clk));
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fit_channel <= '0;
       fit_fine    <= '0;
       fit_pileup  <= 1'b0;
       fit_time    <= '0;
       fit_count   <= '0;
-      fit_index   <= '0;
-    end else if (fit_free) begin
-      fit_valid <= take_queue | take_request;
-      fit_index <= '0;
-      if (take_queue || take_request) begin
-        fit_channel <= source.channel;
-        fit_fine    <= source.fine;
-        fit_pileup  <= source.pileup;
-        fit_time    <= source_time;
-        fit_count   <= source.count;
-      end
     end else begin
-      fit_index <= fit_index + 3'd1;
+      fit_channel <= source.channel;
+      fit_fine    <= source.fine;
+      fit_pileup  <= source.pileup;
+      fit_time    <= source_time;
+      fit_count   <= source.count;
     end
   end
 
@@ -284,21 +302,34 @@ module roc_lane_fit
   logic               info_pileup;
   logic [TS_BITS-1:0] info_time;
 
+  logic info_load;
+  logic info_clk;
+
+  assign info_load = issue && fit_index == 3'(W - 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      info_valid   <= 1'b0;
+      info_valid <= 1'b0;
+    end else if (info_load) begin
+      info_valid <= 1'b1;
+    end else if (sums_done) begin
+      info_valid <= 1'b0;
+    end
+  end
+
+  roc_clock_gate u_info_gate (.clk(clk), .en(info_load), .test_en(gate_open), .gclk(info_clk));
+
+  always_ff @(posedge info_clk or negedge rst_n) begin
+    if (!rst_n) begin
       info_channel <= '0;
       info_fine    <= '0;
       info_pileup  <= 1'b0;
       info_time    <= '0;
-    end else if (issue && fit_index == 3'(W - 1)) begin
-      info_valid   <= 1'b1;
+    end else begin
       info_channel <= fit_channel;
       info_fine    <= fit_fine;
       info_pileup  <= fit_pileup;
       info_time    <= fit_time;
-    end else if (sums_done) begin
-      info_valid <= 1'b0;
     end
   end
 
@@ -373,54 +404,96 @@ module roc_lane_fit
     end
   end
 
+  logic div_step;
+  logic div_prepare;
+  logic load_clk;
+  logic step_clk;
+  logic digit_clk;
+  logic prepare_clk;
+
+  assign div_step    = div_valid & ~sums_done;
+  assign div_prepare = div_step & (div_phase == 2'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      div_valid     <= 1'b0;
-      div_phase     <= '0;
-      div_remainder <= '0;
-      div_low       <= '0;
+      div_valid <= 1'b0;
+    end else if (sums_done) begin
+      div_valid <= 1'b1;
+    end else if (div_valid && div_phase == 2'd3) begin
+      div_valid <= 1'b0;
+    end
+  end
+
+  // request details and divisor, taken when the sums are done
+  roc_clock_gate u_load_gate (.clk(clk), .en(sums_done), .test_en(gate_open), .gclk(load_clk));
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
       div_divisor   <= '0;
-      div_triple    <= '0;
-      div_quotient  <= '0;
-      div_overflow  <= 1'b0;
-      div_negative  <= 1'b0;
-      div_positive  <= 1'b0;
       div_channel   <= '0;
       div_fine      <= '0;
       div_pileup    <= 1'b0;
       div_saturated <= 1'b0;
-      div_charge    <= '0;
       div_time      <= '0;
-    end else if (sums_done) begin
-      div_valid     <= 1'b1;
-      div_phase     <= '0;
-      div_remainder <= time_sum;
+    end else begin
       div_divisor   <= charge_sum;
       div_channel   <= info_channel;
       div_fine      <= info_fine;
       div_pileup    <= info_pileup;
       div_saturated <= saturated_sum;
       div_time      <= info_time;
-    end else if (div_valid) begin
-      div_phase <= div_phase + 2'd1;
-      if (div_phase == 2'd0) begin
-        div_remainder <= {6'd0, magnitude[29:6]};
-        div_low       <= magnitude[5:0];
-        div_triple    <= {2'b00, div_divisor} + {1'b0, div_divisor, 1'b0};
-        div_quotient  <= '0;
-        div_overflow  <= 1'b0;
-        div_negative  <= div_remainder[29];
-        div_positive  <= ~div_divisor[29] & (div_divisor != '0);
-        div_charge    <= charge_clamped;
-      end else begin
-        div_remainder <= remainder_next;
-        div_low       <= {div_low[3:0], 2'b00};
-        div_quotient  <= {div_quotient[1:0], digit};
-        div_overflow  <= div_overflow | overflow_now;
-      end
-      if (div_phase == 2'd3) begin
-        div_valid <= 1'b0;
-      end
+    end
+  end
+
+  // phase and remainder
+  roc_clock_gate u_step_gate (.clk(clk), .en(sums_done | div_valid), .test_en(gate_open), .gclk(step_clk));
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_phase     <= '0;
+      div_remainder <= '0;
+    end else if (sums_done) begin
+      div_phase     <= '0;
+      div_remainder <= time_sum;
+    end else begin
+      div_phase     <= div_phase + 2'd1;
+      div_remainder <= (div_phase == 2'd0) ? {6'd0, magnitude[29:6]} : remainder_next;
+    end
+  end
+
+  // digits
+  roc_clock_gate u_digit_gate (.clk(clk), .en(div_step), .test_en(gate_open), .gclk(digit_clk));
+
+  always_ff @(posedge digit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_low      <= '0;
+      div_quotient <= '0;
+      div_overflow <= 1'b0;
+    end else if (div_phase == 2'd0) begin
+      div_low      <= magnitude[5:0];
+      div_quotient <= '0;
+      div_overflow <= 1'b0;
+    end else begin
+      div_low      <= {div_low[3:0], 2'b00};
+      div_quotient <= {div_quotient[1:0], digit};
+      div_overflow <= div_overflow | overflow_now;
+    end
+  end
+
+  // 3Q, signs and charge in the first cycle
+  roc_clock_gate u_prepare_gate (.clk(clk), .en(div_prepare), .test_en(gate_open), .gclk(prepare_clk));
+
+  always_ff @(posedge prepare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_triple   <= '0;
+      div_negative <= 1'b0;
+      div_positive <= 1'b0;
+      div_charge   <= '0;
+    end else begin
+      div_triple   <= {2'b00, div_divisor} + {1'b0, div_divisor, 1'b0};
+      div_negative <= div_remainder[29];
+      div_positive <= ~div_divisor[29] & (div_divisor != '0);
+      div_charge   <= charge_clamped;
     end
   end
 

@@ -3,6 +3,7 @@ module roc_lane_front
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               gate_open,
 
   input  logic               run,
   input  logic               warm,
@@ -126,26 +127,24 @@ module roc_lane_front
   logic [2:0]         age_next;
   logic               live_next;
 
-  logic [TS_BITS-1:0] time_next;
+  logic [TS_BITS-1:0] time_aligned;
 
-  always_comb begin
-    if (align_now) begin
-      time_next = frame_read ? time_start + TS_BITS'(1) : time_start;
-    end else begin
-      time_next = frame_read ? sample_time + TS_BITS'(1) : sample_time;
-    end
-  end
+  assign time_aligned = frame_read ? time_start + TS_BITS'(1) : time_start;
 
   assign age_base  = align_now ? 3'd0 : age;
   assign age_next  = (frame_read && age_base != 3'd4) ? age_base + 3'd1 : age_base;
   assign live_next = (aligned_q | align_now) & ~timed_q & ~fresh;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic time_clk;
+
+  roc_clock_gate u_time_gate (.clk(clk), .en(run & (align_now | frame_read)), .test_en(gate_open), .gclk(time_clk));
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_time <= '0;
       age         <= '0;
-    end else if (run) begin
-      sample_time <= time_next;
+    end else begin
+      sample_time <= align_now ? time_aligned : sample_time + TS_BITS'(1);
       age         <= age_next;
     end
   end
@@ -186,17 +185,23 @@ module roc_lane_front
   assign stage_shift = 5'(offset) - 5'(W) - 5'(word_valid & word_frame);
   assign stage_stamp = sample_time + {{(TS_BITS-5){stage_shift[4]}}, stage_shift};
 
+  logic complete_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_stage  <= 1'b0;
-      complete_ts <= '0;
+      last_stage <= 1'b0;
     end else begin
       last_stage <= word_valid & word_live & (word_channel == 3'd7);
-      if (align_now) begin
-        complete_ts <= time_start - TS_BITS'(W + 1) + TS_BITS'(offset);
-      end else if (last_stage) begin
-        complete_ts <= stage_stamp;
-      end
+    end
+  end
+
+  roc_clock_gate u_complete_gate (.clk(clk), .en(align_now | last_stage), .test_en(gate_open), .gclk(complete_clk));
+
+  always_ff @(posedge complete_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete_ts <= '0;
+    end else begin
+      complete_ts <= align_now ? time_start - TS_BITS'(W + 1) + TS_BITS'(offset) : stage_stamp;
     end
   end
 

@@ -3,6 +3,7 @@ module roc_lane_hits
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                gate_open,
   input  logic                clear,
 
   input  logic                write_valid,
@@ -59,25 +60,37 @@ module roc_lane_hits
   assign buffer_addr  = write ? write_pointer : read_pointer;
   assign buffer_wdata = write_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic write_clk;
+  logic read_clk;
+
+  roc_clock_gate u_write_gate (.clk(clk), .en(clear | write), .test_en(gate_open), .gclk(write_clk));
+  roc_clock_gate u_read_gate  (.clk(clk), .en(clear | read),  .test_en(gate_open), .gclk(read_clk));
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
-      fill          <= '0;
-      read_1        <= 1'b0;
+    end else begin
+      write_pointer <= clear ? 8'd0 : write_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= clear ? 8'd0 : read_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill   <= '0;
+      read_1 <= 1'b0;
     end else if (clear) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      fill          <= '0;
-      read_1        <= 1'b0;
+      fill   <= '0;
+      read_1 <= 1'b0;
     end else begin
       read_1 <= read;
-      if (write) begin
-        write_pointer <= write_pointer + 8'd1;
-      end
-      if (read) begin
-        read_pointer <= read_pointer + 8'd1;
-      end
       if (write && !read) begin
         fill <= fill + 9'd1;
       end else if (read && !write) begin
@@ -97,42 +110,50 @@ module roc_lane_hits
   assign from_rdata = pop & (pf_count == 2'd0);
   assign move       = read_1 & rdata_valid & ~from_rdata;
 
+  logic shift;
+  logic pf0_load;
+  logic pf1_load;
+  logic pf0_clk;
+  logic pf1_clk;
+
+  assign shift    = pop & ~from_rdata;
+  assign pf0_load = ~clear & (shift | (move & pf_count == 2'd0));
+  assign pf1_load = ~clear & move & (shift ? pf_count != 2'd1 : pf_count != 2'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pf_count    <= '0;
-      pf0         <= '0;
-      pf1         <= '0;
       rdata_valid <= 1'b0;
     end else if (clear) begin
       pf_count    <= '0;
       rdata_valid <= 1'b0;
     end else begin
       rdata_valid <= read_1 | (rdata_valid & ~from_rdata & ~move);
+      if (move && !shift) begin
+        pf_count <= pf_count + 2'd1;
+      end else if (shift && !move) begin
+        pf_count <= pf_count - 2'd1;
+      end
+    end
+  end
 
-      case ({move, pop && !from_rdata})
-        2'b10: begin
-          if (pf_count == 2'd0) begin
-            pf0 <= buffer_rdata;
-          end else begin
-            pf1 <= buffer_rdata;
-          end
-          pf_count <= pf_count + 2'd1;
-        end
-        2'b01: begin
-          pf0      <= pf1;
-          pf_count <= pf_count - 2'd1;
-        end
-        2'b11: begin
-          if (pf_count == 2'd1) begin
-            pf0 <= buffer_rdata;
-          end else begin
-            pf0 <= pf1;
-            pf1 <= buffer_rdata;
-          end
-        end
-        default: begin
-        end
-      endcase
+  // prefetch entries, a read lands in pf1 unless pf0 takes it
+  roc_clock_gate u_pf0_gate (.clk(clk), .en(pf0_load), .test_en(gate_open), .gclk(pf0_clk));
+  roc_clock_gate u_pf1_gate (.clk(clk), .en(pf1_load), .test_en(gate_open), .gclk(pf1_clk));
+
+  always_ff @(posedge pf0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pf0 <= '0;
+    end else begin
+      pf0 <= (shift && !(move && pf_count == 2'd1)) ? pf1 : buffer_rdata;
+    end
+  end
+
+  always_ff @(posedge pf1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pf1 <= '0;
+    end else begin
+      pf1 <= buffer_rdata;
     end
   end
 

@@ -3,6 +3,7 @@ module roc_lane_store #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_open,
 
   input  logic        write,
   input  logic [2:0]  write_channel,
@@ -24,16 +25,19 @@ module roc_lane_store #(
 
   for (genvar c = 0; c < 8; c++) begin : g_channel
     logic shift;
+    logic shift_clk;
 
     assign shift = write && write_channel == 3'(c);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    roc_clock_gate u_gate (.clk(clk), .en(shift), .test_en(gate_open), .gclk(shift_clk));
+
+    always_ff @(posedge shift_clk or negedge rst_n) begin
       if (!rst_n) begin
         for (int p = 0; p < DEPTH; p++) begin
           samples[c][p] <= '0;
         end
         counts[3*c +: 3] <= '0;
-      end else if (shift) begin
+      end else begin
         samples[c][0] <= write_sample;
         for (int p = 1; p < DEPTH; p++) begin
           samples[c][p] <= samples[c][p-1];

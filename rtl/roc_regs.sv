@@ -3,6 +3,7 @@ module roc_regs
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_open,
 
   input  logic         bus_wr,
   input  logic         bus_rd,
@@ -131,20 +132,13 @@ module roc_regs
   assign offset_value = (bus_wdata[7:6] == 2'd3) ? 2'd2 : bus_wdata[7:6];
 
   // control registers
-  logic [11:0] time_start_high;
-  logic [15:0] refused_count;
-
-  assign time_start = {time_start_high, 8'd0};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      readout_en      <= 1'b0;
-      lane_en         <= 4'hF;
-      frame_k         <= 4'd8;
-      time_start_high <= '0;
-      rx_reset        <= '0;
-      bist_start      <= 1'b0;
-      refused_count   <= '0;
+      readout_en <= 1'b0;
+      lane_en    <= 4'hF;
+      frame_k    <= 4'd8;
+      rx_reset   <= '0;
+      bist_start <= 1'b0;
     end else begin
       bist_start <= bist_write & ~blocked;
 
@@ -154,64 +148,118 @@ module roc_regs
 
       if (config_write && is_global) begin
         case (bus_addr[3:0])
-          ADDR_LANE_EN:    lane_en         <= bus_wdata[3:0];
-          ADDR_FRAME_K:    frame_k         <= frame_k_value;
-          ADDR_TIME_START: time_start_high <= bus_wdata[11:0];
-          ADDR_RX_RESET:   rx_reset        <= bus_wdata[3:0];
-          default:         ;
+          ADDR_LANE_EN:  lane_en  <= bus_wdata[3:0];
+          ADDR_FRAME_K:  frame_k  <= frame_k_value;
+          ADDR_RX_RESET: rx_reset <= bus_wdata[3:0];
+          default:       ;
         endcase
-      end
-
-      if (bus_wr && is_global && bus_addr[3:0] == ADDR_REFUSED) begin
-        refused_count <= '0;
-      end else if (refused && refused_count != 16'hFFFF) begin
-        refused_count <= refused_count + 16'd1;
       end
     end
   end
 
-  // lane configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  // start time
+  logic [11:0] time_start_high;
+  logic        time_start_load;
+  logic        time_start_clk;
+
+  assign time_start      = {time_start_high, 8'd0};
+  assign time_start_load = config_write & is_global & (bus_addr[3:0] == ADDR_TIME_START);
+
+  roc_clock_gate u_time_start_gate (.clk(clk), .en(time_start_load), .test_en(gate_open), .gclk(time_start_clk));
+
+  always_ff @(posedge time_start_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int lane = 0; lane < 4; lane++) begin
+      time_start_high <= '0;
+    end else begin
+      time_start_high <= bus_wdata[11:0];
+    end
+  end
+
+  // refused count
+  logic [15:0] refused_count;
+  logic        refused_clear;
+  logic        refused_load;
+  logic        refused_clk;
+
+  assign refused_clear = bus_wr & is_global & (bus_addr[3:0] == ADDR_REFUSED);
+  assign refused_load  = refused_clear | (refused & (refused_count != 16'hFFFF));
+
+  roc_clock_gate u_refused_gate (.clk(clk), .en(refused_load), .test_en(gate_open), .gclk(refused_clk));
+
+  always_ff @(posedge refused_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused_count <= '0;
+    end else if (refused_clear) begin
+      refused_count <= '0;
+    end else begin
+      refused_count <= refused_count + 16'd1;
+    end
+  end
+
+  // lane configuration and template staging, a gate for each register
+  logic [63:0] template_stage;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic lane_write;
+    logic cfd_load;
+    logic cfd_clk;
+    logic stage_load;
+    logic stage_clk;
+
+    assign lane_write = config_write & (block_lane == 2'(lane));
+    assign cfd_load   = lane_write & is_cfd;
+    assign stage_load = config_write & is_template & ~bus_addr[0] & (template_lane == 2'(lane));
+
+    roc_clock_gate u_cfd_gate (.clk(clk), .en(cfd_load), .test_en(gate_open), .gclk(cfd_clk));
+
+    always_ff @(posedge cfd_clk or negedge rst_n) begin
+      if (!rst_n) begin
         cfg_f[4*lane +: 4] <= 4'd8;
         cfg_d[2*lane +: 2] <= 2'd2;
         cfg_p[2*lane +: 2] <= 2'd1;
-        for (int channel = 0; channel < 8; channel++) begin
+      end else begin
+        cfg_f[4*lane +: 4] <= bus_wdata[3:0];
+        cfg_d[2*lane +: 2] <= delay_value;
+        cfg_p[2*lane +: 2] <= offset_value;
+      end
+    end
+
+    for (genvar channel = 0; channel < 8; channel++) begin : g_channel
+      logic ped_load;
+      logic ped_clk;
+      logic thr_load;
+      logic thr_clk;
+
+      assign ped_load = lane_write & is_ped & (block_channel == 3'(channel));
+      assign thr_load = lane_write & is_thr & (block_channel == 3'(channel));
+
+      roc_clock_gate u_ped_gate (.clk(clk), .en(ped_load), .test_en(gate_open), .gclk(ped_clk));
+      roc_clock_gate u_thr_gate (.clk(clk), .en(thr_load), .test_en(gate_open), .gclk(thr_clk));
+
+      always_ff @(posedge ped_clk or negedge rst_n) begin
+        if (!rst_n) begin
           cfg_ped[80*lane + 10*channel +: 10] <= 10'd0;
-          cfg_thr[80*lane + 10*channel +: 10] <= 10'h3FF;
+        end else begin
+          cfg_ped[80*lane + 10*channel +: 10] <= bus_wdata[9:0];
         end
       end
-    end else if (config_write) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (is_cfd && block_lane == 2'(lane)) begin
-          cfg_f[4*lane +: 4] <= bus_wdata[3:0];
-          cfg_d[2*lane +: 2] <= delay_value;
-          cfg_p[2*lane +: 2] <= offset_value;
-        end
-        for (int channel = 0; channel < 8; channel++) begin
-          if (is_ped && block_lane == 2'(lane) && block_channel == 3'(channel)) begin
-            cfg_ped[80*lane + 10*channel +: 10] <= bus_wdata[9:0];
-          end
-          if (is_thr && block_lane == 2'(lane) && block_channel == 3'(channel)) begin
-            cfg_thr[80*lane + 10*channel +: 10] <= bus_wdata[9:0];
-          end
+
+      always_ff @(posedge thr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          cfg_thr[80*lane + 10*channel +: 10] <= 10'h3FF;
+        end else begin
+          cfg_thr[80*lane + 10*channel +: 10] <= bus_wdata[9:0];
         end
       end
     end
-  end
 
-  // template staging
-  logic [63:0] template_stage;
+    roc_clock_gate u_stage_gate (.clk(clk), .en(stage_load), .test_en(gate_open), .gclk(stage_clk));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      template_stage <= '0;
-    end else if (config_write && is_template && !bus_addr[0]) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (template_lane == 2'(lane)) begin
-          template_stage[16*lane +: 16] <= bus_wdata;
-        end
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        template_stage[16*lane +: 16] <= '0;
+      end else begin
+        template_stage[16*lane +: 16] <= bus_wdata;
       end
     end
   end
@@ -225,38 +273,47 @@ module roc_regs
   logic [1:0] access_lane;
   logic       access_high;
   logic       access_read;
+  logic       access_clk;
 
   assign template_start = template_read | (config_write & is_template & bus_addr[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       template_step <= '0;
-      access_lane   <= '0;
-      access_high   <= 1'b0;
-      access_read   <= 1'b0;
       tmpl_sel      <= '0;
       tmpl_strobe   <= 1'b0;
-      tmpl_we       <= 1'b0;
-      tmpl_addr     <= '0;
-      tmpl_wdata    <= '0;
     end else begin
       tmpl_strobe <= template_step == 3'd2;
 
       if (template_start) begin
         template_step <= 3'd1;
-        access_lane   <= template_lane;
-        access_high   <= bus_addr[0];
-        access_read   <= bus_rd;
         tmpl_sel      <= 4'b0001 << template_lane;
-        tmpl_we       <= bus_wr;
-        tmpl_addr     <= bus_addr[8:1];
-        tmpl_wdata    <= {bus_wdata, template_stage[16*template_lane +: 16]};
       end else if (template_step == 3'd6) begin
         template_step <= '0;
         tmpl_sel      <= '0;
       end else if (template_step != 3'd0) begin
         template_step <= template_step + 3'd1;
       end
+    end
+  end
+
+  roc_clock_gate u_access_gate (.clk(clk), .en(template_start), .test_en(gate_open), .gclk(access_clk));
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_lane <= '0;
+      access_high <= 1'b0;
+      access_read <= 1'b0;
+      tmpl_we     <= 1'b0;
+      tmpl_addr   <= '0;
+      tmpl_wdata  <= '0;
+    end else begin
+      access_lane <= template_lane;
+      access_high <= bus_addr[0];
+      access_read <= bus_rd;
+      tmpl_we     <= bus_wr;
+      tmpl_addr   <= bus_addr[8:1];
+      tmpl_wdata  <= {bus_wdata, template_stage[16*template_lane +: 16]};
     end
   end
 
@@ -292,22 +349,30 @@ module roc_regs
     end
   end
 
+  logic rdata_load;
+  logic rdata_clk;
+
+  assign rdata_load = (bus_rd & ~is_template) | template_read_refused | ((template_step == 3'd6) & access_read);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_rdata  <= '0;
       bus_rvalid <= 1'b0;
     end else begin
-      bus_rvalid <= 1'b0;
-      if (bus_rd && !is_template) begin
-        bus_rdata  <= read_data;
-        bus_rvalid <= 1'b1;
-      end else if (template_read_refused) begin
-        bus_rdata  <= '0;
-        bus_rvalid <= 1'b1;
-      end else if (template_step == 3'd6 && access_read) begin
-        bus_rdata  <= access_high ? template_word[31:16] : template_word[15:0];
-        bus_rvalid <= 1'b1;
-      end
+      bus_rvalid <= rdata_load;
+    end
+  end
+
+  roc_clock_gate u_rdata_gate (.clk(clk), .en(rdata_load), .test_en(gate_open), .gclk(rdata_clk));
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_rdata <= '0;
+    end else if (bus_rd && !is_template) begin
+      bus_rdata <= read_data;
+    end else if (template_read_refused) begin
+      bus_rdata <= '0;
+    end else begin
+      bus_rdata <= access_high ? template_word[31:16] : template_word[15:0];
     end
   end
 

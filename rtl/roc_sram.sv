@@ -3,6 +3,7 @@ module roc_sram #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             gate_open,
 
   input  logic             req,
   input  logic             we,
@@ -131,12 +132,20 @@ module roc_sram #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= 1'b0;
-      rdata  <= '0;
     end else begin
       read_q <= read_issued;
-      if (read_q) begin
-        rdata <= dout;
-      end
+    end
+  end
+
+  logic read_clk;
+
+  roc_clock_gate u_read_gate (.clk(clk), .en(read_q), .test_en(gate_open), .gclk(read_clk));
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= dout;
     end
   end
 
