@@ -51,7 +51,7 @@ $(CORNER_LIB): signoff/corner_lib.py
 
 FORCE:
 .PHONY: FORCE synth equiv equiv-placed place early check signoff validate drc-extra \
-	check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-equiv-placed check-early
+	check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-equiv-placed check-early check-hold-mux
 
 # synthesis folder, or a trial at another fit window depth (make synth WINDOW=4)
 ifdef WINDOW
@@ -107,7 +107,7 @@ drc-extra: $(CORNER_LIB) gds
 	signoff run build/signoff/roc_extra.toml -j $(SIGNOFF_JOBS) --only drc --out build/signoff/drc_extra
 
 # CI set, each check run on its own so that one failure does not hide the others
-CHECKS := check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-equiv-placed check-early
+CHECKS := check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-equiv-placed check-early check-hold-mux
 
 check-validate: validate
 
@@ -127,6 +127,8 @@ check-bench-negative: bench-negative
 check-equiv-placed: equiv-placed
 
 check-early: early
+
+check-hold-mux: hold-mux hold-mux-negative
 
 # The bench with its mutants is the longest check, so it runs beside the others.
 CHECKS_SIDE := check-bench

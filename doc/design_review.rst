@@ -218,6 +218,97 @@ Findings after the RTL freeze
        for up to eight more cycles, and S moves to the next frame.
      - ``stopclk``, last run, and the sign-off mutants check
 
+Review of the register clock gates
+----------------------------------
+
+The register clock gates of release 1.1 change the clock architecture, so the
+text of the specification's Register clock gates was reviewed against the
+requirements in the same way, by a reviewer who had no part in it, on the
+first gated layout (lanes and SRAM read registers gated, the register file
+not yet).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix
+     - test or run
+   * - Idle power rose to 20.2% of full load, against 15%. Gating the lanes
+       cut the full load from about 100.7 to 55.6 mW, while the idle floor,
+       the free clock with the register file's 848 registers (4.95 mW) and
+       the trunk buffers (4.07 mW), stayed at 11.25 mW.
+     - serious
+     - The register file, the SPI slave and the frame unit are gated too,
+       the pedestal and threshold registers one gate each, so that the
+       configuration no longer clocks while it holds.
+     - own idle-power check on the routed layout, against 15% and against
+       release 1.0's 11.4%
+   * - The gates of the register file, SPI and frame unit were promised but
+       not specified, and the baseline and the count left were not given.
+     - minor
+     - Register clock gates lists every group with its enable, Sizes and
+       margins gives holdmux-1 and the count left, and the RTL freeze names
+       the change and its reason.
+     - ``make hold-mux`` in CI, at most 1,963
+   * - The divided clock's margin was said to follow from having no gate on
+       its path. The clock tree stage delays the divider to the earliest
+       ``clk`` register, so ``clk_div2`` follows the whole ``clk`` tree
+       (3.177 ns on the first gated layout, 3.113 ns in release 1.0).
+     - minor
+     - The specification gives the budget: the divider's arrival plus about
+       1.06 ns, so the divider must arrive by 2.44 ns.
+     - own clock check, every mode and corner
+   * - Skew and insertion grew more than the text said: the latest ``clk``
+       register 0.3 ns later, and ``clk`` skew 0.59 ns in func and 0.61 ns in
+       shift, against 0.37 ns in release 1.0.
+     - minor
+     - The text states the figures to expect, within the 0.7 ns limit.
+     - own clock check and the sign-off clocks check
+   * - The list of enables that go further than a register decode was short:
+       the taking of a request, the sample-time gate (whose frame bit comes
+       from the receiver FIFO) and the divider row were missing or wrong.
+     - minor
+     - Every such enable is listed. The FIFO word's crossing bound covers the
+       path to the gate, and the sign-off crossings check passed on it.
+     - slack at every GATE pin in every mode at both corners: at least
+       1.02 ns setup and 0.27 ns hold on the first gated layout; sign-off
+       slack and crossings checks
+   * - A gated register behind a gate that stays closed during reset never
+       took its reset value in a simulation that starts with the reset low,
+       since no reset edge occurs. With the register file gated, eleven bench
+       runs failed on pedestal, threshold and CFD words that came up as 0.
+     - serious
+     - Every register gate is open while the core reset is low, besides in
+       scan shift (``gate_open``). The release is synchronous and timed.
+     - every bench run, sign-off gatesim from random and all-ones starts,
+       own four-state check
+   * - The scan chains had not been flushed with the gates. Their lockup
+       latches grew from 22 to 244 on the first gated layout, since a chain
+       crosses to another clock branch at every gate.
+     - note
+     - None beyond the run.
+     - own scan-shift check on the routed layout
+   * - ``scan_en`` was said to have no effect while ``test_mode`` is low,
+       but every scan flop's select already takes the pad in release 1.0.
+     - note
+     - The interface notes say that ``scan_en`` must be low in functional
+       use. The register gates take it only with ``test_mode``.
+     - none; a statement of use
+   * - The equivalence check holds ``scan_en`` and ``test_mode`` at 0, so the
+       gates' test input is covered only by the bench's test-mode run and the
+       scan-shift check.
+     - note
+     - None. The gates are compared as the kit's cells, which both sides
+       hold.
+     - ``make equiv``, the sign-off equiv and rtl checks
+   * - Setup slack fell to +0.17 ns at the ECO stage, on the frame CRC path,
+       which no gate touches.
+     - note
+     - None beyond recording it.
+     - sign-off slack check
+
 Open weaknesses
 ---------------
 

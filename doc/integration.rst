@@ -314,8 +314,10 @@ shifts the chains by one register per rising edge of ``clk``, and
 at its pad in this mode: inputs may change from 0 to 10 ns after a rising
 edge of ``clk``, and outputs are valid from 10 ns before the next rising edge
 until that edge. The ADC clock pins are not used while ``test_mode`` is high.
-``scan_en`` has no effect while ``test_mode`` is low, and both must be held
-low on the card.
+Both must be held low on the card. ``scan_en`` selects the scan input of
+every register whatever ``test_mode`` is, so a high ``scan_en`` in
+functional use would shift the chains. The register clock gates open on
+``scan_en`` only while ``test_mode`` is high as well.
 
 BIST
 ~~~~

@@ -33,7 +33,7 @@ Ports
    * - ``scan_en``
      - in
      - west
-     - scan shift enable, used only while ``test_mode`` is high
+     - scan shift enable, held low in functional use
    * - ``test_mode``
      - in
      - west

@@ -518,9 +518,170 @@ Root clock gates sit at each lane (open while readout runs and the lane is
 enabled, for an SPI template access, and while BIST runs) and at the back end
 (merge sorter, frame assembler and output port: open while readout runs or is
 draining, and while BIST runs). Each receiver's write side has a gate that is
-open while readout runs and the lane is enabled. Every gate is transparent when
-``test_mode`` is high. SPI, registers, readout control and BIST stay on the free
-clock.
+open while readout runs and the lane is enabled. Each of these gates is
+transparent when ``test_mode`` is high. SPI, registers, readout control and
+BIST stay on the free clock.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Registers that load together on one enable are clocked through a clock gate
+of their own (``roc_clock_gate``, the kit's integrated clock gate
+``sg13g2_slgcp_1``) in place of a hold multiplexer on each bit. The register
+loads on every edge of its gated clock, and the gate passes the edge only in
+cycles in which the enable is high. A group of two or three bits costs more
+in the gate than it saves in multiplexers, so only groups of about six bits or
+more are gated. There are 272 register gates, 46 in each lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - gates
+     - bits each
+     - enable
+   * - window store
+     - samples and count of one channel
+     - 8 a lane
+     - 93
+     - word valid for that channel (word register)
+   * - CFD
+     - ``y`` of the last sample and the candidate state of one channel
+     - 8 a lane
+     - 24
+     - CFD stage valid for that channel (stage register)
+   * - CFD
+     - fine time of one channel
+     - 8 a lane
+     - 6
+     - divider done for that channel (divider output register)
+   * - fit
+     - request queue entry
+     - 8 a lane
+     - 21
+     - push to that entry
+   * - fit
+     - fit register details
+     - 1 a lane
+     - 33
+     - request taken from the queue or from the CFD
+   * - fit
+     - request details
+     - 1 a lane
+     - 30
+     - last template read issued
+   * - fit
+     - divider load, phase and remainder, digits, first-cycle values
+     - 4 a lane
+     - 61, 32, 11, 48
+     - sums done; sums done or divider valid; divider step; first
+       divider step
+   * - hit buffer control
+     - write pointer, read pointer
+     - 2 a lane
+     - 8
+     - write or clear, read or clear
+   * - head prefetch
+     - each entry
+     - 2 a lane
+     - 48
+     - entry load
+   * - lane read side
+     - sample time and frame age, complete time
+     - 2 a lane
+     - 23, 20
+     - frame bit read or alignment, channel 7 stage or alignment
+   * - SRAM wrapper
+     - read register
+     - 1 a macro
+     - 32 to 64
+     - read issued in the cycle before
+   * - register file
+     - one pedestal or threshold register
+     - 64
+     - 10
+     - configuration write to its address
+   * - register file
+     - F, D and P of a lane, template stage of a lane
+     - 4, 4
+     - 8, 16
+     - configuration write to the lane's CFD word or low template half
+   * - register file
+     - start time, refused count, template access, read data
+     - 4
+     - 12, 16, 45, 16
+     - write to TIME_START; write to REFUSED or a refusal below the
+       ceiling; start of a template access; register or template read
+   * - SPI slave
+     - shift in, address, write data, shift out
+     - 4
+     - 31, 15, 16, 16
+     - SCLK rise in a frame; read or write command; write command; read
+       data valid or SCLK fall in the data phase
+   * - frame unit
+     - commit pointer, read pointer and select, hit hold, hit count
+     - 4
+     - 10, 11, 48, 16
+     - end of BIST or a ring write; end of BIST or a ring read; hit taken
+       from the sorter; run start, header or hit written
+   * - output port
+     - current record, word data
+     - 2
+     - 36, 12
+     - record start, word slot
+
+Registers that keep an inner condition inside their group keep a
+multiplexer for it, such as the CFD candidate state, which changes only on an
+update sample. The frame unit's write stage, frame counters and CRC keep
+their enables, because these follow the end of a run through the lanes'
+``flushed`` and ``in_sort``, and so does every group of fewer than six bits.
+Sizes and margins gives the counts.
+
+Test input
+  The gate's test input is ``(test_mode & scan_en) | ~rst_n`` (``gate_open``
+  from ``u_clkrst``, with the core reset). Every gated register therefore
+  shifts in scan, and in capture, with ``scan_en`` low, it loads as its
+  enable says, so the enable logic is itself tested. The root gates open on
+  ``test_mode`` as before. The register gates must not, because they carry
+  function: the test-mode run sends its workload with ``test_mode`` high and
+  ``scan_en`` low. The gates also stand open while the core reset is low, so
+  that a register behind a closed gate takes its reset value in a simulator
+  that starts with the reset already low, where no reset edge occurs. The
+  reset's release is synchronous to ``clk`` and timed at each gate.
+
+Place in the tree
+  A register gate is a leaf of its unit's clock, below the lane, back-end or
+  free root. The placer puts it with its registers, and the tree builder makes
+  a small tree below it and balances its branch against the ungated ones. The
+  gate adds about 0.2 ns at the slow corner to its registers' branch. The
+  tree builder balances the rest coarsely, so the ``clk`` skew rises from
+  0.37 ns in release 1.0 to about 0.6 ns, within the 0.7 ns limit, and the
+  latest ``clk`` register moves about 0.3 ns later.
+
+Enable timing
+  The enable is checked at the gate's GATE pin against the gate's own clock
+  (the setup and hold checks of its latch), and that clock arrives ahead of
+  its registers' by the delay of the tree below the gate. An enable therefore
+  has that much less time than a data input of the same registers. Most
+  enables come from registers or a short decode of registers. These go
+  further within the cycle: the fit queue's push and the taking of a request
+  (the CFD's crossing), the prefetch entry loads and the hit hold (the
+  sorter's ready), the sample-time gate (the frame bit of the receiver FIFO
+  word, whose crossing bound in the ADC constraints covers the path to the
+  gate as it does every other path from the FIFO words), the refused count
+  and the pedestal and threshold writes (the SPI bus decode). Their slack at
+  the gate is read in every mode at both corners after the clock tree and
+  after routing.
+
+Divided clock
+  No register gate stands on the ``clk_div2`` path: the divider and the
+  registers on the divided clock keep their multiplexers. The divided clock's
+  insertion still follows the ``clk`` tree, because the clock tree stage
+  delays the divider to the earliest ``clk`` register. It is the divider's
+  arrival plus about 1.06 ns at the slow corner, so the divider, and with it
+  the earliest ``clk`` register, must arrive by 2.44 ns to keep the 3.5 ns
+  limit.
 
 Modes
 ~~~~~
@@ -604,6 +765,44 @@ Cell count
   and the window store 2,270. The watermark change after the freeze (see RTL
   freeze) adds about 160 cells to each lane, 61,100 in all by the same count.
 
+Register gates
+  The register clock gates (see RTL freeze) take the hold multiplexers out of
+  the netlist. By the same count, in run synth-2, the lanes fall to 9,440 to
+  9,480 cells each, the register file and SPI to 2,256, the frame unit to
+  2,429 and the whole chip to 46,730. The 11,066 registers stay.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - unit
+       - hold multiplexers, release 1.0 (holdmux-1)
+       - left (holdmux-2)
+     * - lanes
+       - 6,196
+       - 433
+     * - register file
+       - 804
+       - 24
+     * - frame unit and output port
+       - 346
+       - 128
+     * - receivers
+       - 385
+       - 384
+     * - SPI, BIST, readout control, sorter
+       - 123
+       - 53
+     * - total
+       - 7,854
+       - 1,022
+
+  Of the 1,022 left, each receiver keeps its FIFO words (88 bits in eight
+  entries of 11, on the ADC clock behind the write gate), each lane its CFD
+  candidate state (56, which changes only on an update sample inside the
+  channel's group) and a few counters and flags, and the frame unit its
+  write stage, frame counters and CRC, whose enables follow the end of a run
+  from the lanes. The rest are groups of fewer than six bits.
+
 SRAM read
   7.407 - 0.2 (uncertainty) - 5.32 x 1.05 (clock to output with 5% OCV)
   - 0.34 (setup of a scan flop) = 1.28 ns for wire and clock skew, so the read
@@ -682,7 +881,15 @@ Changes after the freeze:
        against the bound of 32; the latency unit test's runs with unequal
        offsets failed on the frozen RTL
 
-Every result after this change is taken on the new netlist.
+   * - register clock gates on the enable registers of the lanes, the SRAM
+       read registers, the register file, the SPI slave and the frame unit
+       (see Register clock gates)
+     - area and power recovery for release 1.1. The count of release 1.0's
+       netlist (run holdmux-1) found 7,854 of its 11,066 registers holding
+       through a multiplexer, 6,196 of them in the lanes and 804 in the
+       register file, and every one of them clocked on every cycle
+
+Every result after these changes is taken on the new netlist.
 
 The pad ring gives the die outline, which is fixed from the freeze on.
 

@@ -276,9 +276,15 @@ HOLD_MUX = $(PYTHON) scripts/hold_mux.py --lib $(HOLD_MUX_LIB)
 
 .PHONY: hold-mux hold-mux-negative
 
+# At least three quarters of release 1.0's 7,854 (runs/holdmux-1.rst) must be gone.
+HOLD_MUX_LIMIT ?= 1963
+
 hold-mux: $(SYNTH_NETLIST)
 	$(HOLD_MUX) $< --out $(SYNTH_DIR)/hold_mux.txt --groups $(SYNTH_DIR)/hold_mux_groups.csv \
 	  --registers $(SYNTH_DIR)/hold_mux_registers.csv
+	@total=$$(awk '$$1 == "total" { print $$NF }' $(SYNTH_DIR)/hold_mux.txt); \
+	  test -n "$$total" || { echo "no total in $(SYNTH_DIR)/hold_mux.txt"; exit 1; }; \
+	  echo "hold multiplexers: $$total, at most $(HOLD_MUX_LIMIT)"; test "$$total" -le $(HOLD_MUX_LIMIT)
 
 hold-mux-negative: $(SYNTH_NETLIST)
 	sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nand2_9 /' $< > $(SYNTH_DIR)/hold_mux_bad.v
@@ -286,3 +292,6 @@ hold-mux-negative: $(SYNTH_NETLIST)
 	if $(HOLD_MUX) $(SYNTH_DIR)/hold_mux_bad.v --out $(SYNTH_DIR)/hold_mux_bad.txt > $(SYNTH_DIR)/hold_mux_bad.log 2>&1; then \
 	  echo "the count took an unknown cell"; exit 1; fi
 	grep 'no function for cell sg13g2_nand2_9' $(SYNTH_DIR)/hold_mux_bad.log
+	if $(MAKE) --no-print-directory hold-mux HOLD_MUX_LIMIT=100 > $(SYNTH_DIR)/hold_mux_limit.log 2>&1; then \
+	  echo "the count passed a limit of 100"; exit 1; fi
+	grep 'at most 100' $(SYNTH_DIR)/hold_mux_limit.log
