@@ -138,7 +138,7 @@ module roc_lane_fit
     roc_clock_gate u_gate (
       .clk     (clk),
       .en      (push && queue_tail == QUEUE_BITS'(i)),
-      .test_en (scan_en),
+      .test_en (gate_open),
       .gclk    (entry_clk)
     );
 
