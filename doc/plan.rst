@@ -767,9 +767,9 @@ Cell count
 
 Register gates
   The register clock gates (see RTL freeze) take the hold multiplexers out of
-  the netlist. By the same count, in run synth-2, the lanes fall to 9,440 to
-  9,480 cells each, the register file and SPI to 2,256, the frame unit to
-  2,429 and the whole chip to 46,730. The 11,066 registers stay.
+  the netlist. By the same count, in run synth-2, the lanes fall to 9,450 to
+  9,580 cells each, the register file and SPI to 2,258, the frame unit to
+  2,419 and the whole chip to 47,032. The 11,066 registers stay.
 
   .. list-table::
      :header-rows: 1
@@ -779,24 +779,24 @@ Register gates
        - left (holdmux-2)
      * - lanes
        - 6,196
-       - 433
+       - 424
      * - register file
        - 804
-       - 24
+       - 28
      * - frame unit and output port
        - 346
-       - 128
+       - 99
      * - receivers
        - 385
-       - 384
+       - 387
      * - SPI, BIST, readout control, sorter
        - 123
-       - 53
+       - 69
      * - total
        - 7,854
-       - 1,022
+       - 1,007
 
-  Of the 1,022 left, each receiver keeps its FIFO words (88 bits in eight
+  Of the 1,007 left, each receiver keeps its FIFO words (88 bits in eight
   entries of 11, on the ADC clock behind the write gate), each lane its CFD
   candidate state (56, which changes only on an update sample inside the
   channel's group) and a few counters and flags, and the frame unit its
