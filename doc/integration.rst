@@ -381,7 +381,57 @@ the interface lines and the two worst paths of each mode and corner into
 runs/timing/ for the run records. The board timing slacks in these notes
 come from these reports.
 
-The reports take the flow's own extraction, with the capacitance scaled for
-each corner as the sign-off command scales it. The sign-off command extracts
-the layout again and times it itself, so its slacks can differ slightly from
-these.
+Parasitics
+----------
+
+The hand-off SPEF, the Liberty views and the timing reports all read one
+extraction: the routed DEF extracted by the open extractor (OpenROAD's
+``extract_parasitics``) with the kit's extraction rules
+(``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``) and the via
+resistances of the kit's technology LEF (22 ohm a contact, 20 ohm a cut of
+Via1 to Via4, 4.0 and 2.2 ohm for TopVia1 and TopVia2), by
+``flow/extract.tcl``. The slow and fast corners scale its capacitance by 1.12
+and 0.88 and keep its resistance, as the sign-off command does. On the layout
+of signoff-7 the typical SPEF equals the one that the sign-off run wrote,
+line for line below its header. Release 1.0 handed off the router's own
+extraction instead, which gives 2.6% more capacitance in all (the median net
+5.9% more) and read 0.125 ns less setup slack than sign-off.
+
+The worst slacks of the reports now agree with the sign-off run's (signoff-7,
+func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - reports (build/timing)
+     - sign-off
+   * - setup, slow corner, rst_n to receiver D's reset bypass
+     - +0.530 ns
+     - +0.532 ns
+   * - hold, slow corner, lane D's fit to its hit buffer
+     - +0.162 ns
+     - +0.161 ns
+   * - hold, fast corner, lane A's hit pointer to its hit buffer
+     - +0.027 ns
+     - +0.028 ns
+   * - setup, shift mode, slow corner
+     - +16.290 ns
+     - +16.285 ns
+   * - output setup, slow corner, ``out_data[1]``
+     - +0.903 ns
+     - +0.922 ns
+
+The last row differs most, by 19 ps, on the same parasitics. Along that path
+(out_data[1]'s register, the scan output multiplexer, the output pad) the two
+timers give the same cell delays to within 1 ps up to the multiplexer, whose
+output drives 43 fF of wire and pad pin. There the timer of the reports
+computes an output slew of 0.160 ns and sign-off's timer 0.173 ns, from the
+same RC network reduced to an effective load in their own ways; the pad's
+delay follows the slew, 4.364 against 4.373 ns, and the data arrive 15 ps
+later at sign-off. On the clock side the reports take 0.229 ns of clock
+reconvergence credit, which is exactly the late and early arrivals'
+difference at the clk_div2 register's clock pin, the last pin that the
+launch and the forwarded out_clk share, and sign-off takes 0.262 ns, so its
+required time is 34 ps later. Together sign-off reads 19 ps more slack, and
+the reports stay on the safe side on this path.

@@ -6,13 +6,10 @@ set ::clock_tree_built 1
 read_modes $repair_modes
 set block [ord::get_db_block]
 
-# the database and the DEF are written before extraction, which drops the
-# router's patches
+# the database and the DEF; the hand-off parasitics are extracted from the DEF
+# by the open extractor (extract.tcl)
 save_stage 9_finish
 write_verilog -remove_cells [concat $bondpad_master $io_fillers $fill_cells] [file join $out_dir 9_finish.v]
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [file join $out_dir 9_finish.spef]
 
 # reports
 set report [open [file join $out_dir 9_finish.rpt] w]

@@ -70,10 +70,18 @@ $(eval $(call pnr_stage,9_finish,flow/finish.tcl,$(PNR_DIR)/8_eco.odb $(ROUTE_CO
 ROUTED_DEF ?= $(PNR_DIR)/roc_routed.def
 ROUTED_NETLIST ?= $(PNR_DIR)/roc_routed.v
 
-$(ROUTED_DEF) $(ROUTED_NETLIST) $(PNR_DIR)/9_finish.spef &: $(PNR_DIR)/9_finish.odb
+$(ROUTED_DEF) $(ROUTED_NETLIST) &: $(PNR_DIR)/9_finish.odb
 	cp $(PNR_DIR)/9_finish.def $(ROUTED_DEF)
 	cp $(PNR_DIR)/9_finish.v $(ROUTED_NETLIST)
-	test -s $(PNR_DIR)/9_finish.spef && touch $(PNR_DIR)/9_finish.spef
+
+# Hand-off parasitics: the routed DEF extracted by the open extractor with the
+# kit's rules and via resistances, as sign-off extracts it (flow/extract.tcl).
+# The flow's timing reports, views and own checks all read these.
+$(PNR_DIR)/9_finish.spef: $(ROUTED_DEF) flow/extract.tcl flow/settings.tcl
+	EXTRACT_DEF=$(ROUTED_DEF) EXTRACT_SPEF=$@.new $(openroad_tool) -exit -no_init flow/extract.tcl \
+	  > $(PNR_DIR)/extract.log 2>&1 || { tail -20 $(PNR_DIR)/extract.log; exit 1; }
+	grep -q '^\*D_NET' $@.new
+	mv -f $@.new $@
 
 # Capacitance of each corner against the extraction rules' own, as sign-off
 # scales it; resistance stays.

@@ -282,6 +282,10 @@ set divider_delay_shortest sg13g2_buf_1
 
 # finish
 set rcx_rules $kit_platform/IHP_rcx_patterns.rules
+# hand-off parasitics (extract.tcl): the kit's own extraction rules and
+# technology LEF, which sign-off also reads
+set kit_rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set kit_tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 # clock tree limits of the specification, at the slow corner
 set clock_insertion_limit 3.5
 set clock_skew_limit 0.7
