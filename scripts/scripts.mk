@@ -295,3 +295,16 @@ hold-mux-negative: $(SYNTH_NETLIST)
 	if $(MAKE) --no-print-directory hold-mux HOLD_MUX_LIMIT=100 > $(SYNTH_DIR)/hold_mux_limit.log 2>&1; then \
 	  echo "the count passed a limit of 100"; exit 1; fi
 	grep 'at most 100' $(SYNTH_DIR)/hold_mux_limit.log
+
+# Clock gates and clock-tree buffers of the routed layout, for the release
+# records; clock-cells-negative shows that a DEF cut short is refused.
+.PHONY: clock-cells clock-cells-negative
+
+clock-cells: $(ROUTED_DEF)
+	$(PYTHON) scripts/clock_cells.py $<
+
+clock-cells-negative: $(ROUTED_DEF)
+	@mkdir -p build/clock_cells
+	sed '/^END COMPONENTS/,$$d' $< > build/clock_cells/cut.def
+	if $(PYTHON) scripts/clock_cells.py build/clock_cells/cut.def; then \
+	  echo "the count took a DEF cut short"; exit 1; fi
