@@ -374,7 +374,9 @@ Timing reports
 modes at the slow and fast corners from the routed database and its
 extracted wires into build/timing/: for each mode and corner the worst
 slack, total negative slack and failing endpoints of setup and hold, the
-worst slack of each board interface, the worst endpoints of each path group
+worst slack of each board interface, the number of clock gates whose enable
+is timed and the worst setup and hold slack at their enables, the worst
+endpoints of each path group
 and the worst setup and hold path, once with the clock network as a delay
 and once with its tree. ``make timing-excerpts RUN=NAME`` cuts the summary,
 the interface lines and the two worst paths of each mode and corner into

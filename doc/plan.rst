@@ -672,7 +672,11 @@ Enable timing
   gate as it does every other path from the FIFO words), the refused count
   and the pedestal and threshold writes (the SPI bus decode). Their slack at
   the gate is read in every mode at both corners after the clock tree and
-  after routing.
+  after routing. The timing reports count the gates whose enable is timed
+  and give the worst enable slack; on the layout of signoff-7 all 281
+  enables are timed in every mode at both corners, with the worst setup
+  slack +1.040 ns (slow corner, a fit queue entry's push in lane B) and the
+  worst hold slack +0.324 ns (fast corner, a template read register's gate).
 
 Divided clock
   No register gate stands on the ``clk_div2`` path: the divider and the

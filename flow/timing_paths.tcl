@@ -12,6 +12,22 @@ read_spef $::env(SPEF)
 set reports_dir $::env(TIMING_OUT)
 file mkdir $reports_dir
 
+# enable pins of the kit's integrated clock gates
+set gate_pins {}
+foreach cell [get_cells -hierarchical *] {
+  if {[string match sg13g2_*lgcp_* [get_property $cell ref_name]]} {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "GATE"} {
+        lappend gate_pins $pin
+      }
+    }
+  }
+}
+if {[llength $gate_pins] == 0} {
+  puts "Error: no clock gate found"
+  exit 1
+}
+
 # board interfaces, each as a group of ports on one side of the chip
 set interfaces {
   adc_a {from {adc_a_data[*] adc_a_frame}}
@@ -62,6 +78,34 @@ foreach mode $report_modes {
         }
       }
       puts $report [format "%-9s %-5s slack %8s ns  %s -> %s" $name [dict get {max setup min hold} $side] \
+        [format %.3f [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+
+  # the setup and hold checks of every clock gate's enable (its GATE pin, against the gate's own
+  # clock), with the number of gates whose enable is timed
+  puts $report "\n== clock gates $mode $corner"
+  set timed {}
+  set worst {}
+  foreach side {max min} {
+    dict set timed $side {}
+    dict set worst $side {}
+    foreach path [find_timing_paths -scenes $scene -to $gate_pins -path_delay $side -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      dict set timed $side [get_full_name [get_property $path endpoint]] 1
+      set current [dict get $worst $side]
+      if {$current eq {} || [get_property $path slack] < [get_property $current slack]} {
+        dict set worst $side $path
+      }
+    }
+  }
+  puts $report [format "clock gates %d, enables timed %d setup, %d hold" [llength $gate_pins] \
+    [dict size [dict get $timed max]] [dict size [dict get $timed min]]]
+  foreach side {max min} {
+    set path [dict get $worst $side]
+    if {$path ne {}} {
+      puts $report [format "gate %-5s slack %8s ns  %s -> %s" [dict get {max setup min hold} $side] \
         [format %.3f [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]]]
     }

@@ -237,7 +237,7 @@ timing-excerpts: timing-reports
 	$(PYTHON) scripts/timing_excerpts.py --reports $(TIMING_DIR) --modes $(TIMING_MODES) \
 	  --corners $(TIMING_CORNERS) --run $(RUN) --out $(TIMING_EXCERPTS)
 
-# a report without its hold path
+# a report without its hold path, and one with a clock gate's enable untimed
 timing-excerpts-negative: timing-reports
 	@mkdir -p $(TIMING_DIR)/bad
 	@for report in $(TIMING_REPORTS); do cp $$report $(TIMING_DIR)/bad/; done
@@ -246,6 +246,13 @@ timing-excerpts-negative: timing-reports
 	  --corners $(TIMING_CORNERS) --run route-0 --out $(TIMING_DIR)/bad/excerpts > $(TIMING_DIR)/bad/run.log 2>&1 \
 	  || status=$$?; \
 	grep -m1 'no hold path section' $(TIMING_DIR)/bad/run.log && test $$status -ne 0
+	@cp $(TIMING_DIR)/func_slow.rpt $(TIMING_DIR)/bad/func_slow.rpt
+	@sed -i -E 's/^(clock gates [0-9]+, enables timed )[0-9]+ setup/\10 setup/' $(TIMING_DIR)/bad/func_slow.rpt
+	@grep -q 'enables timed 0 setup' $(TIMING_DIR)/bad/func_slow.rpt
+	@status=0; $(PYTHON) scripts/timing_excerpts.py --reports $(TIMING_DIR)/bad --modes $(TIMING_MODES) \
+	  --corners $(TIMING_CORNERS) --run route-0 --out $(TIMING_DIR)/bad/excerpts > $(TIMING_DIR)/bad/gates.log 2>&1 \
+	  || status=$$?; \
+	grep -m1 'untimed gate enables' $(TIMING_DIR)/bad/gates.log && test $$status -ne 0
 
 # Figures of one run for the integration notes, from the full sign-off report, the logs of the own
 # checks, the timing reports and the chain file; RUN names the run.
