@@ -348,3 +348,23 @@ Open weaknesses
      - sign-off mutants check: 28 of 30 and 19 of 20 caught, against 26 and
        19 before the sweep of ``phases`` and the receiver C run of
        ``stopclk``
+   * - Release 1.1: a drawn mutant of the new RTL survives the locked bench.
+       Mutant 109 of signoff-7 holds ``s_update`` at 1 as the condition of
+       the update branch in the logic of lane D's CFD ``lobe`` register, so
+       the register also takes that branch on a word that is not an update
+       sample. Such a word reaches a channel whose candidate is still open
+       only in the warm-up of a new run, after a run that stopped with the
+       channel open; there ``lobe`` can be cleared early. Until the clear at
+       the end of the warm-up closes the candidate, ``lobe`` then enters only
+       the lane's watermark lead, and a new candidate sets it again at its
+       crossing before it is read for a hit. No bench run shows a change at
+       the pins; whether one is possible was reasoned from the RTL, not
+       proved.
+     - minor
+     - None in the design, as for release 1.0's survivors. The bench and
+       its cases are locked for release 1.1; the row stands in
+       signoff/pending. A scan unload after a run restarted with a channel
+       open, compared with the RTL's register state, would see the mutant.
+     - sign-off mutants check in signoff-7: 28 of 30 and 19 of 20 caught;
+       the other two survivors are release 1.0's (receiver B's reset bypass,
+       receiver A's write-pointer synchronizer)

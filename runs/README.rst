@@ -172,9 +172,54 @@ before the clock tree use ideal clocks.
      - 0
      - 0 markers
      - SIGNOFF PASS
+   * - holdmux-1
+     - 9a09088
+     - hold-multiplexer count on release 1.0's netlist
+     -
+     -
+     -
+     -
+     -
+     - 7,854 of 11,066 registers
+   * - synth-2
+     - 86c2d33
+     - synthesis with the register clock gates
+     - -1.67 (no repair)
+     -
+     -
+     -
+     -
+     - 47,032 cells
+   * - holdmux-2
+     - 86c2d33
+     - hold-multiplexer count with the register clock gates
+     -
+     -
+     -
+     -
+     -
+     - 1,007 left
+   * - signoff-7
+     - 24f465c
+     - full sign-off of release 1.1's layout, figures recorded
+     - +0.532
+     - 0.00
+     - +0.028
+     - 0
+     - 0 markers
+     - 1,213,240 cells, SIGNOFF PASS
+   * - rebuild-1.0
+     - 7a3fdb2
+     - release 1.0 rebuilt; sign-off slack and clocks, own clock check
+     - +0.480
+     - 0.00
+     - +0.056
+     - 0
+     -
+     - equal to signoff-6
 
-runs/timing/ holds excerpts of the timing reports of the signoff-6 layout
-(``make timing-excerpts RUN=signoff-6``), which the flow's own extraction
-gives; sign-off times its own extraction. runs/routed.png is made by
-``make routed-picture`` from the routed layout of signoff-4, which
-signoff-5 and signoff-6 repeat exactly.
+runs/timing/ holds excerpts of the timing reports of the signoff-7 layout
+(``make timing-excerpts RUN=signoff-7``), from the hand-off extraction, which
+equals sign-off's. runs/routed.png is made by ``make routed-picture`` from
+the routed layout of signoff-7. release-1.1.rst compares release 1.1 with
+release 1.0, figure by figure, each with its run.
