@@ -217,6 +217,15 @@ before the clock tree use ideal clocks.
      - 0
      -
      - equal to signoff-6
+   * - signoff-8
+     - ec98cab
+     - full sign-off with the release bars, release 1.1
+     - +0.532
+     - 0.00
+     - +0.028
+     - 0
+     - 0 markers
+     - SIGNOFF PASS
 
 runs/timing/ holds excerpts of the timing reports of the signoff-7 layout
 (``make timing-excerpts RUN=signoff-7``), from the hand-off extraction, which
