@@ -864,6 +864,187 @@ Timing across levels
   The chip is one flat level, so it is timed flat by the sign-off command
   and no timing across a hierarchy of hardened blocks applies.
 
+Spare cells
+-----------
+
+The base layout carries groups of spare cells, so that a later functional
+change needs new metal and via masks only. A group is a small cluster of
+unconnected cells of the kinds that such changes use:
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - flip-flop with reset, the base's own register, so that a later change
+       can also take it into a scan chain
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 4 each
+     - inverting two-input gates
+   * - ``sg13g2_and2_1``
+     - 4
+     - non-inverting two-input gate
+   * - ``sg13g2_or2_1``
+     - 2
+     - non-inverting two-input gate
+   * - ``sg13g2_inv_1``
+     - 2
+     - inverter
+   * - ``sg13g2_xor2_1``
+     - 1
+     - parity, counters and compares
+   * - ``sg13g2_mux2_1``
+     - 1
+     - select
+   * - ``sg13g2_buf_2``
+     - 1
+     - repeater on a long new net
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair
+   * - ``sg13g2_tielo``
+     - 6
+     - ties the 47 inputs of the group low, at most 8 loads each
+
+A group takes 351.8 um2. Every input of a spare, clock, reset and scan enable
+included, is tied low through the group's own tie cells, and every output is
+left open. A spare flip-flop therefore stays in reset, takes no clock and
+belongs to no scan chain. Instance names follow one pattern,
+``spare_<group>_<cell>_<n>`` for the spares and ``spare_<group>_tie_<n>`` for
+the tie cells, with the group as ``g00`` to ``g43``, so that a script finds
+them by a name query.
+
+Placement
+  The groups stand on a grid over the standard-cell rows: ten columns at a
+  pitch of 234.1 um (the core width over ten) and four rows between the macro
+  rows' halos at a pitch of 223 um (892 um over four), each at the center of
+  its cell of the grid. Six of the forty points fall on the frame buffers;
+  each of those moves to the nearest free row in the channel between the two
+  buffers, which holds the frame assembler and output port, so that unit gets
+  six groups. The four receivers each get one group inside their own fence in
+  the escape strips, 44 groups in all. Each group is placed as one cluster at
+  its point by the legalizer after the timing-driven placement, before the
+  clock tree, and then fixed.
+
+Spacing
+  Within the grid no point is further than half the diagonal of a grid cell,
+  162 um, from a group. At the slow corner a new net of that length on Metal2
+  or Metal3 adds about 35 fF, which a spare gate of size 1 drives in about
+  0.25 ns. The five groups nearest any point lie within about 260 um.
+
+Mix
+  The first change request (lane drop bits, below) needs 4 flip-flops, 10
+  AND, 5 NAND and 8 NOR gates and 2 inverters. Twice that is 8 flip-flops,
+  20 AND, 10 NAND, 16 NOR gates and 4 inverters, which the five groups
+  nearest any point hold (10 flip-flops, 20 AND, 20 NAND, 20 NOR, 10 OR
+  gates, 10 inverters, 5 multiplexers, 5 buffers and 5 delay cells). The
+  single change fits in the groups of the frame channel.
+
+Area
+  44 groups take 15,479 um2, 1.28% of the 1,213,240 um2 of cell area of
+  release 1.1, against the specification's 2%.
+
+The spares are created after the timing-driven placement, with the tie nets
+held from repair, and are fixed before the clock tree. The placement report
+gives their count by cell and by unit region, and the floorplan check holds
+them to this plan: fixed, inputs tied, outputs open, off the clock tree and
+outside the scan chains.
+
+Lane drop bits
+--------------
+
+The first change request after release 1.1 reports in each frame header which
+lanes dropped hits, because the trailer counts the drops of all lanes
+together and the receiver cannot tell which eight channels are incomplete. It
+is carried as a metal-only change on the spare cells of the 1.1 base, whose
+RTL, testbench and flow scripts stay as released. The changed RTL, model and
+testbench are patches (eco/), which make applies to copies; the level is
+``roc_eco1``.
+
+Function
+  Header bit ``16 + l`` is 1 when lane ``l`` (A is 0) dropped at least one hit
+  after the previous header of the run was written, or since the run started
+  for its first header. A drop is one that DROPPED and the trailer's dropped
+  count include. The headers of empty frames report in the same way. A drop in
+  the cycle in which a header is written is reported in the next header, and
+  the start of a run clears the bits. The CRC covers the bits as it covers the
+  rest of the header. The interface description gives the cycle rule.
+
+RTL
+  One flag register for each lane in the frame assembler, reset to 0:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - cycle
+       - next flag
+     * - run start
+       - 0
+     * - header written
+       - lane's drop in this cycle
+     * - otherwise
+       - flag or lane's drop in this cycle
+
+  The header takes the flags in place of the zeros in bits [19:16], and the
+  CRC and the frame buffer see the header as before. Nothing else changes.
+
+Gates
+  The netlist keeps the names of registers only, so each term is taken from a
+  register found by name: the lane's ``drop`` register, the assembler's
+  ``state`` register (header state is ``state == 1``) and ``running_q``,
+  whose D input is ``running``. Header written, with the run start excluded,
+  is the header state and the D input of ``state[1]``, since that bit rises
+  exactly when a header is written outside a run start.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - term
+       - gates
+     * - header state ``H``
+       - AND of ``state[0]`` and an inverter on ``state[1]``
+     * - not written ``N``
+       - NAND of ``H`` and the D input of ``state[1]``
+     * - run start ``S``
+       - AND of ``running_q``'s D input and an inverter on ``running_q``
+     * - next flag, each lane
+       - NOR of ``S`` and NOR of (drop, AND of flag and ``N``)
+     * - header bit, each lane
+       - AND of the base gate's output and NAND of flag and ``H``
+
+  The base netlist forms each of the header's bits [19:16] in one gate, the
+  inverted AND of ``hold_hit[16 + l]`` and not-header, which feeds both the
+  CRC tree and the record path. Its loads move to the new AND gate, so the CRC
+  and the frame buffer take the flag in the header state and the hit bit
+  elsewhere. In all: 4 flip-flops, 10 AND, 5 NAND and 8 NOR gates and 2
+  inverters, from the groups nearest the gates that they connect to.
+  Equivalence with the resynthesized patched RTL proves the mapping.
+
+Clock and reset
+  Each new flip-flop's clock pin joins a leaf net of the ``clk`` tree that
+  clocks the assembler's ungated registers (the branch of ``state``), chosen
+  near the flip-flop among the leaves with fewer than 8 sinks, so that the
+  Liberty fanout limit holds. Its reset pin joins the reset net of
+  ``state``. The scan enable and scan input stay tied low.
+
+Scan
+  The new flip-flops stay out of the scan chains, since a chain change would
+  move the chains' lengths and the chip's test program. Scan then neither sets
+  nor reads the four flags: their own faults and those of the 15 gates that
+  form ``N``, ``S`` and the next flags are tested by the functional patterns
+  only. The header gates
+  are observed through the CRC and the frame buffer's write data, which are
+  scanned.
+
+Layers
+  The change touches the signal routing, Metal1 to Metal5 with Via1 to Via4,
+  and the metal fill only where the new wires need room. The base layers
+  (wells, Activ, GatPoly, contacts), every cell's place, the supply grid on
+  TopMetal1 and TopMetal2, the ports and the pins stay as in the base.
+
 RTL freeze
 ----------
 
