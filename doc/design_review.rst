@@ -309,6 +309,75 @@ not yet).
      - None beyond recording it.
      - sign-off slack check
 
+Review of the spare cells and the lane drop bits
+------------------------------------------------
+
+The specification's Spare cells and Lane drop bits, with the interface
+description's Lane drop bits, were reviewed against the requirements by a
+reviewer who had no part in them and who read only those texts, before the
+scripts and patches were written. It worked the gate mapping through all 16
+combinations of run start, header write, drop and flag, the header stall and
+the unused state code, and found them right. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix
+     - test or run
+   * - The flags are outside the chains but clocked in shift, and their next
+       value takes the scanned ``drop`` registers, so a scan capture in the
+       header state would see flag bits that no scan load set, where the base
+       sees 0.
+     - serious
+     - The flags clear while the register gates are open (``gate_open``,
+       scan shift or reset). One spare OR gate more; no change in
+       functional use.
+     - equivalence of the ECO netlist with the patched RTL; own scan-shift
+       check on the ECO layout
+   * - The spacing was given as straight-line distance. In wire, the nearest
+       group can be 229 um away, not 162, and the fifth-nearest 450 um.
+     - minor
+     - Figures restated in wire length; the spare buffer serves the long
+       case.
+     - spare report of the base placement
+   * - The header-bit paths gain a gate and the wire to its group on the
+       CRC path, with no budget given.
+     - minor
+     - The ECO's timing reports list those paths; setup and hold are met in
+       every mode at both corners before the level is signed off.
+     - sign-off slack check of ``roc_eco1``
+   * - No test was named for the cycle rule's edge cases (a drop in the
+       run-start cycle and the next, in the cycle before and of a header
+       write, in a header stall, between empty frames, a restart, all lanes).
+     - minor
+     - A unit bench of the patched assembler checks each of them in the
+       exact cycle, and the patched chip bench checks the rule at the pins.
+     - ``make eco1-unit``; sign-off bench of ``roc_eco1``
+   * - The plan did not describe the ECO's sign-off configuration, frozen
+       table, script, layer claim or antenna handling.
+     - minor
+     - Stated in the specification's Lane drop bits (Stage, Layers).
+     - sign-off frozen check of ``roc_eco1``
+   * - The group area was 351.8 um2; it is 352.0 um2, 15,488 um2 in all.
+     - note
+     - Corrected.
+     - spare report of the base placement
+   * - The scan coverage statement left out the gates of ``H`` and the
+       header NAND faults that need a flag at 1.
+     - note
+     - Restated: the flops, 18 gates and 12 header NAND faults are tested
+       by functional patterns only.
+     - none; a statement of coverage
+   * - The cycle of the run start, the priority of its clear over a header
+       write, "the next header" across runs, the meaning of a drop once the
+       counts saturate, and a letter ``S`` used twice were left open.
+     - note
+     - All stated in the texts; the run-start term is named ``R``.
+     - ``make eco1-unit``
+
 Open weaknesses
 ---------------
 

@@ -245,8 +245,9 @@ Lane drop bits
 At level ``roc_eco1``, the first metal-only change after release 1.1, bits
 [19:16] of each frame header report which lanes dropped hits; the base
 level sends them as 0. Bit ``16 + l`` belongs to lane ``l`` (A is bit 16).
-Cycles below are core cycles, and a drop of a lane is counted in the cycle in
-which it enters DROPPED and the next trailer's dropped count.
+Cycles below are core cycles. A drop is a hit that the lane discards, and it
+is placed in the cycle in which it adds to DROPPED and to the next trailer's
+dropped count (both saturate; the bit does not).
 
 .. list-table::
    :header-rows: 1
@@ -260,9 +261,10 @@ which it enters DROPPED and the next trailer's dropped count.
 
 Here ``h`` is the cycle in which the header is written into the frame buffer's
 write stage, ``p`` that of the previous header of the same run, and ``s`` the
-cycle in which the run starts (the first cycle of the warm-up). A drop in
-cycle ``s`` is not counted, as DROPPED clears in that cycle. A drop in the
-cycle of a header write therefore shows in the next header, and the bits of an
+cycle in which the run starts (the first cycle of the warm-up, in which the
+frame unit sees readout running for the first time). A drop in cycle ``s`` is
+not counted, as DROPPED clears in that cycle. A drop in the cycle of a header
+write therefore shows in the next header of the same run, and the bits of an
 empty frame's header follow the same rule. A run that stops and starts again
 clears the bits. The CRC runs over the header with these bits, as over the
 other fields. DROPPED, the trailer and the order and timing of the records are

@@ -909,7 +909,7 @@ unconnected cells of the kinds that such changes use:
      - 6
      - ties the 47 inputs of the group low, at most 8 loads each
 
-A group takes 351.8 um2. Every input of a spare, clock, reset and scan enable
+A group takes 352.0 um2. Every input of a spare, clock, reset and scan enable
 included, is tied low through the group's own tie cells, and every output is
 left open. A spare flip-flop therefore stays in reset, takes no clock and
 belongs to no scan chain. Instance names follow one pattern,
@@ -930,21 +930,26 @@ Placement
   clock tree, and then fixed.
 
 Spacing
-  Within the grid no point is further than half the diagonal of a grid cell,
-  162 um, from a group. At the slow corner a new net of that length on Metal2
-  or Metal3 adds about 35 fF, which a spare gate of size 1 drives in about
-  0.25 ns. The five groups nearest any point lie within about 260 um.
+  Within the grid a point is at most half a grid cell in x and in y from a
+  group, 229 um of wire (117 um and 112 um). At the slow corner a new net of
+  that length on Metal2 or Metal3 adds about 50 fF, which a spare gate of
+  size 1 drives in about 0.3 ns. The fifth-nearest group can be 450 um of wire
+  away (about 100 fF), which is what the spare buffer is for. Eight grid
+  points fall on the frame buffers or their halos and move to the nearest free
+  row, up to 57 um; the frame channel then holds seven groups and the row west
+  of the buffers one.
 
 Mix
   The first change request (lane drop bits, below) needs 4 flip-flops, 10
-  AND, 5 NAND and 8 NOR gates and 2 inverters. Twice that is 8 flip-flops,
-  20 AND, 10 NAND, 16 NOR gates and 4 inverters, which the five groups
-  nearest any point hold (10 flip-flops, 20 AND, 20 NAND, 20 NOR, 10 OR
-  gates, 10 inverters, 5 multiplexers, 5 buffers and 5 delay cells). The
-  single change fits in the groups of the frame channel.
+  AND, 5 NAND, 8 NOR and 1 OR gate and 2 inverters. Twice that is 8
+  flip-flops, 20 AND, 10 NAND, 16 NOR and 2 OR gates and 4 inverters, which
+  the five groups nearest any point hold (10 flip-flops, 20 AND, 20 NAND, 20
+  NOR, 10 OR and 5 XOR gates, 10 inverters, 5 multiplexers, 5 buffers and 5
+  delay cells). A multiplexer with one data input left on its tie serves as
+  a further AND. The single change fits in the groups of the frame channel.
 
 Area
-  44 groups take 15,479 um2, 1.28% of the 1,213,240 um2 of cell area of
+  44 groups take 15,488 um2, 1.28% of the 1,213,240 um2 of cell area of
   release 1.1, against the specification's 2%.
 
 The spares are created after the timing-driven placement, with the tie nets
@@ -972,21 +977,30 @@ Function
   the cycle in which a header is written is reported in the next header, and
   the start of a run clears the bits. The CRC covers the bits as it covers the
   rest of the header. The interface description gives the cycle rule.
+  A drop is a hit that the lane discards, the event that adds to DROPPED.
 
 RTL
-  One flag register for each lane in the frame assembler, reset to 0:
+  One flag register for each lane in the frame assembler, reset to 0. The
+  first row that applies gives the next value:
 
   .. list-table::
      :header-rows: 1
 
      * - cycle
        - next flag
-     * - run start
+     * - run start (``running & ~running_q``, the first warm-up cycle), or
+         register gates open (``gate_open``: scan shift or reset)
        - 0
      * - header written
        - lane's drop in this cycle
      * - otherwise
        - flag or lane's drop in this cycle
+
+  The clear while the register gates are open changes nothing in functional
+  use, where ``gate_open`` is low after reset. It holds the flags at 0
+  through a scan load, so that a capture in the header state sees the same
+  header bits as the base and the flags are no unknown source for the scan
+  patterns.
 
   The header takes the flags in place of the zeros in bits [19:16], and the
   CRC and the frame buffer see the header as before. Nothing else changes.
@@ -997,7 +1011,8 @@ Gates
   ``state`` register (header state is ``state == 1``) and ``running_q``,
   whose D input is ``running``. Header written, with the run start excluded,
   is the header state and the D input of ``state[1]``, since that bit rises
-  exactly when a header is written outside a run start.
+  exactly when a header is written outside a run start. ``gate_open`` is the
+  test input of the assembler's clock gates.
 
   .. list-table::
      :header-rows: 1
@@ -1008,10 +1023,12 @@ Gates
        - AND of ``state[0]`` and an inverter on ``state[1]``
      * - not written ``N``
        - NAND of ``H`` and the D input of ``state[1]``
-     * - run start ``S``
+     * - run start ``R``
        - AND of ``running_q``'s D input and an inverter on ``running_q``
+     * - clear ``C``
+       - OR of ``R`` and ``gate_open``
      * - next flag, each lane
-       - NOR of ``S`` and NOR of (drop, AND of flag and ``N``)
+       - NOR of ``C`` and NOR of (drop, AND of flag and ``N``)
      * - header bit, each lane
        - AND of the base gate's output and NAND of flag and ``H``
 
@@ -1019,8 +1036,10 @@ Gates
   inverted AND of ``hold_hit[16 + l]`` and not-header, which feeds both the
   CRC tree and the record path. Its loads move to the new AND gate, so the CRC
   and the frame buffer take the flag in the header state and the hit bit
-  elsewhere. In all: 4 flip-flops, 10 AND, 5 NAND and 8 NOR gates and 2
-  inverters, from the groups nearest the gates that they connect to.
+  elsewhere. In all: 4 flip-flops, 10 AND, 5 NAND, 8 NOR and 1 OR gate and
+  2 inverters, from the groups nearest the gates that they connect to. The
+  header-bit paths lengthen by one gate and the wire to its group, on the
+  CRC path of the header; the ECO's timing reports give their slack.
   Equivalence with the resynthesized patched RTL proves the mapping.
 
 Clock and reset
@@ -1032,18 +1051,33 @@ Clock and reset
 
 Scan
   The new flip-flops stay out of the scan chains, since a chain change would
-  move the chains' lengths and the chip's test program. Scan then neither sets
-  nor reads the four flags: their own faults and those of the 15 gates that
-  form ``N``, ``S`` and the next flags are tested by the functional patterns
-  only. The header gates
-  are observed through the CRC and the frame buffer's write data, which are
-  scanned.
+  move the chains' lengths and the scan check's expectations. Scan neither
+  sets nor reads the four flags, which hold 0 through every scan load. Their
+  own faults, those of the 18 gates that form ``H``, ``N``, ``R``, ``C`` and
+  the next flags, and the faults of the four header NANDs that need a flag at
+  1 (12 stuck-at faults) are tested by the functional patterns only. The
+  header AND gates are observed through the CRC and the frame buffer's write
+  data, which are scanned.
 
 Layers
   The change touches the signal routing, Metal1 to Metal5 with Via1 to Via4,
   and the metal fill only where the new wires need room. The base layers
   (wells, Activ, GatPoly, contacts), every cell's place, the supply grid on
-  TopMetal1 and TopMetal2, the ports and the pins stay as in the base.
+  TopMetal1 and TopMetal2, the ports and the pins stay as in the base. The
+  groups hold no antenna diode, so an antenna on a new net is mended by the
+  router's layer change alone.
+
+Stage
+  The change is a scripted stage on the base's routed database, which make
+  rebuilds from the unchanged base scripts. It finds the spares nearest the
+  logic by name query, rewires them and the changed nets, routes the touched
+  nets incrementally and writes the netlist, DEF, parasitics and GDS of level
+  ``roc_eco1``. The GDS takes the base's fill and drops only the fill shapes
+  that the new wires need room for. The level has its own sign-off
+  configuration with the specification's limits, a frozen table against the
+  base's routed DEF (base layers, ports, pins, pin order and outline kept,
+  signal metal and vias free) and goals of no cell added, removed or moved.
+  Equivalence compares its netlist with the patched RTL resynthesized.
 
 RTL freeze
 ----------
