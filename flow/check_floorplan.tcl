@@ -537,7 +537,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set scan_total 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match ${spare_prefix}* [$inst getName]]} {
     incr scan_total
   }
 }
@@ -546,6 +546,79 @@ if {$scan_total == 0 || $listed != $scan_total} {
 }
 if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "chains unbalanced: $lengths"
+}
+
+# spare groups: the mix, fixed, inputs on their own ties, outputs open, out
+# of the chains, their share of the cell area, and a group near every unit
+set failures_before $failures
+set chained {}
+dict for {chain elements} $chains {
+  foreach element $elements {
+    dict set chained [lindex $element 1] 1
+  }
+}
+set groups {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ${spare_prefix}* $name]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![regexp "^${spare_prefix}(g\\d+)_(\[a-z0-9]+)_\\d+\$" $name -> group kind]} {
+    fail "spare $name does not follow the name pattern"
+    continue
+  }
+  dict incr groups "$group $kind"
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "spare $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[dict exists $chained $name]} {
+    fail "spare $name is in a scan chain"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {$kind eq "tie"} {
+      if {$net eq "NULL" || ![string match ${spare_prefix}${group}_tie_* [$net getName]] || [llength [$net getITerms]] - 1 > $spare_tie_loads} {
+        fail "spare tie $name does not drive its group's tie net within $spare_tie_loads loads"
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        fail "spare $name drives [$net getName]"
+      }
+    } elseif {$net eq "NULL" || [$net getSigType] eq "CLOCK" || ![string match ${spare_prefix}${group}_tie_* [$net getName]]} {
+      fail "spare $name input [[$iterm getMTerm] getName] is not on a tie of its group"
+    } else {
+      set tie [driver_of $net]
+      if {$tie eq "NULL" || [[[$tie getInst] getMaster] getName] ne $spare_tie_master} {
+        fail "spare $name input [[$iterm getMTerm] getName] is not driven by a tie cell"
+      }
+    }
+  }
+}
+set expected_groups [expr {$spare_columns * $spare_rows + [llength $receivers] / 3}]
+set group_names [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]]
+if {[llength $group_names] != $expected_groups} {
+  fail "[llength $group_names] spare groups, not $expected_groups"
+}
+foreach group $group_names {
+  foreach {kind master count} $spare_mix {
+    if {![dict exists $groups "$group $kind"] || [dict get $groups "$group $kind"] != $count} {
+      fail "spare group $group lacks its $count $kind"
+    }
+  }
+}
+set spare_share [expr {100.0 * $spare_area / $cell_area}]
+if {$spare_share > $spare_area_limit} {
+  fail [format "spares take %.2f %% of the cell area, above %.1f %%" $spare_share $spare_area_limit]
+}
+if {$failures == $failures_before} {
+  pass [format "%d spare groups of %s, fixed, tied and open, out of the chains, %.0f um2 (%.2f %% of the cell area)" \
+    [llength $group_names] [join [lmap {kind master count} $spare_mix {expr {"$count $kind"}}] ", "] $spare_area $spare_share]
 }
 
 # routing layers: signals up to Metal5, supply on the top metals, Metal5

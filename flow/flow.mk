@@ -28,7 +28,7 @@ $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(PNR_NETLIST) $(CORNER_L
 $(eval $(call pnr_stage,2_macros,flow/macros.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_scan,flow/scan_swap.tcl,$(PNR_DIR)/2_macros.odb))
 $(eval $(call pnr_stage,4_pdn,flow/pdn.tcl,$(PNR_DIR)/3_scan.odb))
-$(eval $(call pnr_stage,5_place,flow/place.tcl,$(PNR_DIR)/4_pdn.odb $(PNR_SDC) $(SDC_PARTS) flow/scan_stitch.tcl))
+$(eval $(call pnr_stage,5_place,flow/place.tcl,$(PNR_DIR)/4_pdn.odb $(PNR_SDC) $(SDC_PARTS) flow/scan_stitch.tcl flow/spares.tcl flow/spare_report.tcl))
 
 $(PLACED_DEF) $(PLACED_NETLIST) $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/5_place.odb
 	cp $(PNR_DIR)/5_place.def $(PLACED_DEF)
@@ -52,7 +52,16 @@ check-floorplan: $(PLACED_DEF) $(PNR_DIR)/scan_chains.txt
 	  || { grep -E '^(FAIL|ok)' $(PNR_DIR)/check_floorplan.log; tail -5 $(PNR_DIR)/check_floorplan.log; exit 1; }
 	grep -E '^(ok|FAIL)|passed' $(PNR_DIR)/check_floorplan.log
 
-.PHONY: place check-floorplan $(addprefix pnr-,$(PNR_STAGES))
+# Seen to fail: the same placement with one spare cell left unfixed.
+check-floorplan-negative: $(PLACED_DEF) $(PNR_DIR)/scan_chains.txt
+	@mkdir -p $(PNR_DIR)/negative
+	sed -E 's/^( *- spare_g00_and2_0 [^ ]+ \+ )FIXED/\1PLACED/' $(PLACED_DEF) > $(PNR_DIR)/negative/placed.def
+	! cmp -s $(PLACED_DEF) $(PNR_DIR)/negative/placed.def
+	! PNR_OUT=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/negative/placed.def CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  $(openroad_tool) -exit -no_init flow/check_floorplan.tcl > $(PNR_DIR)/negative/check_floorplan.log 2>&1
+	grep '^FAIL: spare spare_g00_and2_0 is PLACED, not fixed' $(PNR_DIR)/negative/check_floorplan.log
+
+.PHONY: place check-floorplan check-floorplan-negative $(addprefix pnr-,$(PNR_STAGES))
 
 # stages behind placement, timed in every mode
 ROUTE_STAGES := 6_cts 7_groute 8_droute 8_eco 9_finish

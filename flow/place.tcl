@@ -49,6 +49,7 @@ global_placement -density $place_density -random_seed $place_seed
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+source [file join [file dirname [info script]] spares.tcl]
 estimate_parasitics -placement
 repair_design
 
@@ -58,6 +59,14 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+
+# Spares are fixed from here on: the clock tree, repair and routing leave them
+# where the legalizer put them.
+set spares [find_inst ${spare_prefix}*]
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+}
+source [file join [file dirname [info script]] spare_report.tcl]
 
 # supply pins of the cells added since the power grid
 global_connect
@@ -93,13 +102,30 @@ foreach line [split $unconstrained_text "\n"] {
   }
   lappend unconstrained $name
 }
-set constrained [check_setup -verbose -no_clock -generated_clocks -loops]
+set constrained [check_setup -verbose -generated_clocks -loops]
+
+# The spare flip-flops have their clock pins tied low, and no other register
+# may be without a clock.
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set unclocked_text [sta::redirect_string_end]
+set unclocked {}
+foreach line [split $unclocked_text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning*" $name] || [string match "${spare_prefix}*/CLK" $name]} {
+    continue
+  }
+  lappend unclocked $name
+}
 
 global_route -allow_congestion -verbose
 
 if {[llength $unconstrained] > 0} {
   error "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
 }
+if {[llength $unclocked] > 0} {
+  error "[llength $unclocked] unclocked register pins: [lrange $unclocked 0 9]"
+}
 if {!$constrained} {
-  error "the constraints leave registers unclocked, clocks unlinked or loops uncut"
+  error "the constraints leave clocks unlinked or loops uncut"
 }

@@ -191,6 +191,33 @@ set tie_high_master sg13g2_tiehi
 set sync_first_stage {*stage1*}
 set scan_strip_height 30
 
+# spare groups: kind, cell and count in each group, all inputs tied low
+set spare_mix {
+  dff sg13g2_sdfrbpq_1 2
+  nand2 sg13g2_nand2_1 4
+  nor2 sg13g2_nor2_1 4
+  and2 sg13g2_and2_1 4
+  or2 sg13g2_or2_1 2
+  inv sg13g2_inv_1 2
+  xor2 sg13g2_xor2_1 1
+  mux2 sg13g2_mux2_1 1
+  buf sg13g2_buf_2 1
+  delay sg13g2_dlygate4sd3_1 1
+}
+set spare_prefix spare_
+set spare_flop_pattern sg13g2_sdfr*
+set spare_tie_master sg13g2_tielo
+set spare_tie_loads 8
+set spare_columns 10
+set spare_rows 4
+# a row segment shorter than this takes no group
+set spare_span_min 20
+# the spares' share of the cell area, and how near a unit's registers a group counts as its own
+set spare_area_limit 2.0
+set spare_unit_reach 150
+# the kit's fanout limit, which a change's new loads on clock and reset nets keep
+set fanout_limit 8
+
 # placement
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
