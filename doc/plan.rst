@@ -913,9 +913,10 @@ A group takes 352.0 um2. Every input of a spare, clock, reset and scan enable
 included, is tied low through the group's own tie cells, and every output is
 left open. A spare flip-flop therefore stays in reset, takes no clock and
 belongs to no scan chain. Instance names follow one pattern,
-``spare_<group>_<cell>_<n>`` for the spares and ``spare_<group>_tie_<n>`` for
-the tie cells, with the group as ``g00`` to ``g43``, so that a script finds
-them by a name query.
+``spare_<group>_<kind>_<n>``, with the group as ``g00`` to ``g43`` and the kind
+one of dff, nand2, nor2, and2, or2, inv, xor2, mux2, buf, delay and tie, so
+that a script finds them by a name query. The tie nets are
+``spare_<group>_low_<n>``.
 
 Placement
   The groups stand on a grid over the standard-cell rows: ten columns at a

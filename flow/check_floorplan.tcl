@@ -583,14 +583,14 @@ foreach inst [$block getInsts] {
       continue
     }
     if {$kind eq "tie"} {
-      if {$net eq "NULL" || ![string match ${spare_prefix}${group}_tie_* [$net getName]] || [llength [$net getITerms]] - 1 > $spare_tie_loads} {
+      if {$net eq "NULL" || ![string match ${spare_prefix}${group}_low_* [$net getName]] || [llength [$net getITerms]] - 1 > $spare_tie_loads} {
         fail "spare tie $name does not drive its group's tie net within $spare_tie_loads loads"
       }
     } elseif {[$iterm isOutputSignal]} {
       if {$net ne "NULL"} {
         fail "spare $name drives [$net getName]"
       }
-    } elseif {$net eq "NULL" || [$net getSigType] eq "CLOCK" || ![string match ${spare_prefix}${group}_tie_* [$net getName]]} {
+    } elseif {$net eq "NULL" || [$net getSigType] eq "CLOCK" || ![string match ${spare_prefix}${group}_low_* [$net getName]]} {
       fail "spare $name input [[$iterm getMTerm] getName] is not on a tie of its group"
     } else {
       set tie [driver_of $net]

@@ -134,7 +134,7 @@ foreach point $points {
   set ties [expr {([llength $inputs] + $spare_tie_loads - 1) / $spare_tie_loads}]
   for {set index 0} {$index < $ties} {incr index} {
     set tie [odb::dbInst_create $block $tie_master ${name}_tie_$index]
-    set net [odb::dbNet_create $block ${name}_tie_$index]
+    set net [odb::dbNet_create $block ${name}_low_$index]
     [$tie findITerm $tie_pin] connect $net
     foreach iterm [lrange $inputs [expr {$index * $spare_tie_loads}] [expr {($index + 1) * $spare_tie_loads - 1}]] {
       $iterm connect $net
