@@ -32,15 +32,16 @@ synth: $(SYNTH_NETLIST)
 EQUIV_CLOCKS := clk adc_a_clk adc_b_clk adc_c_clk adc_d_clk
 EQUIV_WALL_S ?= 1800
 
-# $(call equiv_job,NAME,NETLIST)
+# $(call equiv_job,NAME,NETLIST[,RTL]), RTL by default the design's
 define equiv_job
-$(eval $(call stamp_rule,equiv/$(1),$(RTL_FILES) $(RTL_LIBRARY) $(2) tools/equiv.yaml tools/equiv_pads.awk tools/tools.mk,$(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,equiv/$(1),$(or $(3),$(RTL_FILES) $(RTL_LIBRARY)) $(2) tools/equiv.yaml tools/equiv_pads.awk tools/tools.mk,$(TOOL_VERSIONS)))
 
 build/equiv/$(1)/pass: $(call stamp,equiv/$(1)) $(2) $(CORNER_LIB)
 	rm -rf $$(@D)/in $$(@D)/pass $$(@D)/eqcheck.log $$(@D)/report.json
 	mkdir -p $$(@D)/in
 	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --ignore-assertions \
-	  $(foreach dir,$(RTL_DIRS),-y $(dir)) --findings $$(@D)/in/ref.found -o $$(@D)/in/ref.v $(RTL_FILES) > $$(@D)/ref.log 2>&1 \
+	  $(foreach dir,$(sort $(dir $(or $(3),$(RTL_FILES)))),-y $(dir)) --findings $$(@D)/in/ref.found -o $$(@D)/in/ref.v \
+	  $(or $(3),$(RTL_FILES)) > $$(@D)/ref.log 2>&1 \
 	  || { tail -20 $$(@D)/ref.log; exit 1; }
 	# an x or an undriven net of the RTL may take any value in the netlist
 	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $$(@D)/in/ref.found; then echo dont_care; else echo free; fi > $$(@D)/golden_x
@@ -66,6 +67,16 @@ equiv: build/equiv/synth/pass
 equiv-placed: build/equiv/placed/pass
 
 equiv-routed: build/equiv/routed/pass
+
+# The change level's routed netlist against the patched RTL. The sign-off equiv check compares
+# it with the patched RTL resynthesized, whose fit multipliers synthesis draws anew in lanes that
+# the change does not touch; this job stands in for the points that it leaves undecided.
+ECO1_EQUIV_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))' 2>/dev/null)
+$(eval $(call equiv_job,eco1_routed,build/eco1/pnr/roc_routed.v,$(ECO1_EQUIV_RTL)))
+
+eco1-equiv: eco1-src build/equiv/eco1_routed/pass
+
+.PHONY: eco1-equiv
 
 # Own sign-off checks: a four-state run of a bench, compiled and run at once.
 # $(call four_state_sim,TOP,FILES) for RTL, $(call four_state_sim,TOP,FILES,netlist) for a
