@@ -51,7 +51,7 @@ $(CORNER_LIB): signoff/corner_lib.py
 
 FORCE:
 .PHONY: FORCE synth equiv equiv-placed place early check signoff validate drc-extra \
-	check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-equiv-placed check-early check-hold-mux
+	check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-floorplan-negative check-equiv-placed check-early check-hold-mux check-eco1-bench
 
 # synthesis folder, or a trial at another fit window depth (make synth WINDOW=4)
 ifdef WINDOW
@@ -76,6 +76,9 @@ PLACED_NETLIST ?= build/pnr/roc_placed.v
 -include tb/tb.mk
 -include tests/tests.mk
 -include scripts/scripts.mk
+-include eco/eco.mk
+-include eco/layout.mk
+-include eco/verify.mk
 
 place: $(PLACED_DEF)
 
@@ -90,12 +93,18 @@ validate: $(CORNER_LIB)
 early: $(PLACED_DEF) $(CORNER_LIB)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
-# The whole chip from a clean checkout to GDS and the hand-off views, then the
-# sign-off command on it.
-signoff: $(CORNER_LIB) route gds views $(foreach corner,slow typ fast,build/pnr/9_finish_$(corner).spef)
+# Both levels from a clean checkout: the base to GDS and the hand-off views,
+# then the change on its routed database, each signed off with the project's
+# own checks.
+ECO1_CONFIG := signoff/roc_eco1.toml
+
+signoff: $(CORNER_LIB) route gds views $(foreach corner,slow typ fast,build/pnr/9_finish_$(corner).spef) \
+	  eco1-synth eco1-route eco1-gds eco1-views $(foreach corner,slow typ fast,build/eco1/pnr/9_finish_$(corner).spef)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco1 || status=$$?; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, which every other run leaves out on this die, once
@@ -107,7 +116,7 @@ drc-extra: $(CORNER_LIB) gds
 	signoff run build/signoff/roc_extra.toml -j $(SIGNOFF_JOBS) --only drc --out build/signoff/drc_extra
 
 # CI set, each check run on its own so that one failure does not hide the others
-CHECKS := check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-equiv-placed check-early check-hold-mux
+CHECKS := check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-floorplan-negative check-equiv-placed check-early check-hold-mux check-eco1-bench
 
 check-validate: validate
 
@@ -115,6 +124,10 @@ CI_SIGNOFF ?= lock,design,bench,mutants,coverage
 
 check-bench: $(CORNER_LIB)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF) --out build/signoff/ci
+
+# the change's patches applied to copies, its model and its bench
+check-eco1-bench: $(CORNER_LIB) eco1-src eco1-model-check
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_eco1
 
 check-place: place
 

@@ -16,6 +16,43 @@ from the full sign-off report, the logs of the project's own checks, the
 timing reports and the scan chain file of that run, and fails when one of
 them is missing or did not pass.
 
+Levels and views
+----------------
+
+Release 1.2 has two levels on one set of base layers. The base, ``roc``,
+carries release 1.1's function with spare-cell groups over the core. The
+change level, ``roc_eco1``, is the base with the first change request wired on
+those spares in metal and vias only: the frame header's bits [19:16] report
+which lanes dropped hits (interface description, Lane drop bits). Both levels
+have the same outline, pins, pin order, base layers and supply grid, so the
+package, the bond plan and the board are common. A die is one or the other
+by its metal masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - base (``roc``)
+     - change (``roc_eco1``)
+   * - GDS, DEF, netlist, SPEF, Liberty, SDC, LEF
+     - build/views/
+     - build/eco1/views/
+   * - sign-off configuration
+     - signoff/roc.toml
+     - signoff/roc_eco1.toml
+   * - RTL and testbench
+     - rtl/, tb/
+     - rtl/ and tb/ with the patches of eco/, written by make into
+       build/eco1/src/
+
+A receiver written for the base reads the change level's frames unchanged if
+it ignores header bits [19:16]. One that uses them reads bit ``16 + l`` as
+lane ``l`` having dropped at least one hit after the previous header of the
+run was written. A dropped hit belonged to the previous frame or to the new
+one, so the receiver marks the eight channels of that lane as possibly
+incomplete in both. The trailer still gives the count of all lanes together. The CRC covers the bits,
+so a receiver that checks the CRC over the whole header needs no change.
+
 Pad list
 --------
 

@@ -7,6 +7,8 @@ OWN_NETLIST ?= build/pnr/roc_routed.v
 OWN_DEF ?= build/pnr/roc_routed.def
 OWN_CHAINS ?= build/pnr/scan_chains.txt
 OWN_SYNTH_NETLIST ?= build/synth/roc_chip.v
+# the bench whose workload gives the activity
+OWN_TB ?= tb
 # SPEF with CORNER in place of slow, typ or fast; empty means estimated wires
 OWN_SPEF ?= build/pnr/9_finish_CORNER.spef
 OWN_LAYOUT = $(OWN_DEF) $(if $(OWN_SPEF),$(foreach corner,slow typ fast,$(subst CORNER,$(corner),$(OWN_SPEF))))
@@ -54,8 +56,8 @@ endef
 
 $(eval $(call own_build,scan,scan_shift_tb,tests/scan_shift_tb.sv,--binary))
 $(eval $(call own_build,bist,bist_gate_tb,tests/bist_gate_tb.sv,--binary))
-$(eval $(call own_build,power,roc_tb,tb/roc_tb.sv $(wildcard tb/*.svh) scripts/activity_main.cpp,\
-	--cc --exe --build --trace-saif --trace-underscore -Itb))
+$(eval $(call own_build,power,roc_tb,$(OWN_TB)/roc_tb.sv $(wildcard $(OWN_TB)/*.svh) scripts/activity_main.cpp,\
+	--cc --exe --build --trace-saif --trace-underscore -I$(OWN_TB)))
 
 own-gate-benches: $(OWN_DIR)/scan/obj/Vscan_shift_tb $(OWN_DIR)/bist/obj/Vbist_gate_tb $(OWN_DIR)/power/obj/Vroc_tb
 
