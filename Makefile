@@ -51,7 +51,7 @@ $(CORNER_LIB): signoff/corner_lib.py
 
 FORCE:
 .PHONY: FORCE synth equiv equiv-placed place early check signoff validate drc-extra \
-	check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-floorplan-negative check-equiv-placed check-early check-hold-mux check-eco1-bench
+	check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-floorplan-negative check-equiv-placed check-early check-hold-mux check-eco1-bench check-eco1-unit
 
 # synthesis folder, or a trial at another fit window depth (make synth WINDOW=4)
 ifdef WINDOW
@@ -95,16 +95,23 @@ early: $(PLACED_DEF) $(CORNER_LIB)
 
 # Both levels from a clean checkout: the base to GDS and the hand-off views,
 # then the change on its routed database, each signed off with the project's
-# own checks.
+# own checks. The two levels are signed off side by side.
 ECO1_CONFIG := signoff/roc_eco1.toml
 
 signoff: $(CORNER_LIB) route gds views $(foreach corner,slow typ fast,build/pnr/9_finish_$(corner).spef) \
 	  eco1-synth eco1-route eco1-gds eco1-views $(foreach corner,slow typ fast,build/eco1/pnr/9_finish_$(corner).spef)
+	@mkdir -p build/signoff
 	status=0; \
+	( signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco1 \
+	    > build/signoff/eco1.log 2>&1; echo $$? > build/signoff/eco1.status ) & eco1=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco1 || status=$$?; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	wait $$eco1; \
+	tail -40 build/signoff/eco1.log; \
+	test "$$(cat build/signoff/eco1.status)" = 0 || status=1; \
+	$(MAKE) --no-print-directory own-checks > build/signoff/own.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory eco1-own-checks > build/signoff/own_eco1.log 2>&1 || status=1; \
+	wait $$own || status=1; \
+	grep -h '^OWN ' build/own/results.txt build/own_eco1/results.txt; \
 	exit $$status
 
 # The kit's extra DRC rules, which every other run leaves out on this die, once
@@ -116,7 +123,7 @@ drc-extra: $(CORNER_LIB) gds
 	signoff run build/signoff/roc_extra.toml -j $(SIGNOFF_JOBS) --only drc --out build/signoff/drc_extra
 
 # CI set, each check run on its own so that one failure does not hide the others
-CHECKS := check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-floorplan-negative check-equiv-placed check-early check-hold-mux check-eco1-bench
+CHECKS := check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-floorplan-negative check-equiv-placed check-early check-hold-mux check-eco1-bench check-eco1-unit
 
 check-validate: validate
 
@@ -128,6 +135,9 @@ check-bench: $(CORNER_LIB)
 # the change's patches applied to copies, its model and its bench
 check-eco1-bench: $(CORNER_LIB) eco1-src eco1-model-check
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_eco1
+
+# the change's unit bench of the cycle rule, and both benches seen to fail on bad designs
+check-eco1-unit: eco1-unit eco1-unit-negative eco1-bench-negative
 
 check-place: place
 

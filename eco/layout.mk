@@ -79,7 +79,7 @@ ECO1_OWN_DIR := build/own_eco1
 eco1-own-checks: eco1-src $(ECO1_DEF) $(ECO1_NETLIST) $(foreach corner,slow typ fast,$(ECO1_DIR)/9_finish_$(corner).spef)
 	$(MAKE) --no-print-directory own-checks OWN_DIR=$(ECO1_OWN_DIR) OWN_NETLIST=$(ECO1_NETLIST) OWN_DEF=$(ECO1_DEF) \
 	  OWN_SPEF=$(ECO1_DIR)/9_finish_CORNER.spef OWN_SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST) OWN_TB=$(ECO1_SRC)/tb \
-	  RTL_FILES="$(ECO1_RTL)"
+	  OWN_RTL="$(ECO1_RTL)"
 
 .PHONY: eco1-own-checks
 

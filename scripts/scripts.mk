@@ -7,8 +7,9 @@ OWN_NETLIST ?= build/pnr/roc_routed.v
 OWN_DEF ?= build/pnr/roc_routed.def
 OWN_CHAINS ?= build/pnr/scan_chains.txt
 OWN_SYNTH_NETLIST ?= build/synth/roc_chip.v
-# the bench whose workload gives the activity
+# the bench whose workload gives the activity, and the RTL of the four-state run
 OWN_TB ?= tb
+OWN_RTL ?= $(RTL_FILES)
 # SPEF with CORNER in place of slow, typ or fast; empty means estimated wires
 OWN_SPEF ?= build/pnr/9_finish_CORNER.spef
 OWN_LAYOUT = $(OWN_DEF) $(if $(OWN_SPEF),$(foreach corner,slow typ fast,$(subst CORNER,$(corner),$(OWN_SPEF))))
@@ -85,7 +86,7 @@ idle-power: $(OWN_LAYOUT)
 # RTL and both netlists from unknown states, in four states
 xcheck:
 	@scripts/xcheck.sh $(OWN_DIR)/xcheck \
-	  rtl '$(call four_state_sim,xcheck_tb,$(RTL_FILES) $(OWN_KIT_MODELS) tests/xcheck_tb.sv)' \
+	  rtl '$(call four_state_sim,xcheck_tb,$(OWN_RTL) $(OWN_KIT_MODELS) tests/xcheck_tb.sv)' \
 	  synth '$(call four_state_sim,xcheck_tb,$(OWN_SYNTH_NETLIST) $(OWN_KIT_MODELS) tests/xcheck_tb.sv,netlist)' \
 	  layout '$(call four_state_sim,xcheck_tb,$(OWN_NETLIST) $(OWN_KIT_MODELS) tests/xcheck_tb.sv,netlist)'
 
