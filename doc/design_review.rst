@@ -437,3 +437,22 @@ Open weaknesses
      - sign-off mutants check in signoff-7: 28 of 30 and 19 of 20 caught;
        the other two survivors are release 1.0's (receiver B's reset bypass,
        receiver A's write-pointer synchronizer)
+   * - Release 1.2: the sign-off equiv check of the change level leaves 79
+       registers undecided, the fit multiplier products of lanes A, C and D.
+       Synthesis of the patched RTL draws the lanes' multipliers anew though
+       the change touches no lane, and the check's prover stops at a fixed
+       conflict limit that its patience setting does not raise.
+     - minor
+     - The change's netlist keeps the base's multipliers, which the base's
+       own equiv and rtl checks prove. The equivalence checker proves the
+       change's routed netlist equal to the patched RTL. The row stands in
+       signoff/pending as a fault of the command (run eco1-2).
+     - ``make eco1-equiv``; sign-off rtl check of ``roc_eco1``
+   * - Release 1.2: the four lane drop flags are outside the scan chains.
+     - minor
+     - They hold 0 through every scan load, so no scan pattern sees an
+       unknown from them. Their faults, those of the 18 gates of their next
+       values and header state, and 12 faults of the header NAND gates are
+       covered by the functional patterns only (specification, Lane drop
+       bits).
+     - own scan-shift check on both layouts; sign-off bench of ``roc_eco1``

@@ -226,9 +226,56 @@ before the clock tree use ideal clocks.
      - 0
      - 0 markers
      - SIGNOFF PASS
+   * - place-4
+     - 1dbb497
+     - placement with 44 spare groups
+     -
+     -
+     -
+     - 0
+     -
+     - 15,488 um2 of spares, 1.36% of the placed cells
+   * - eco1-1
+     - 08c6b71
+     - change level on the routed base, five attempts
+     - +0.389
+     - 0.00
+     - +0.062
+     - 0
+     - 0 router markers
+     - 0 cells added, 61 nets touched
+   * - eco1-2
+     - 08c6b71
+     - sign-off equiv of the change level, two settings, and the
+       equivalence checker
+     -
+     -
+     -
+     -
+     -
+     - 79 registers undecided; EQUIVALENT by the checker
+   * - signoff-9
+     - cd3ae96
+     - full sign-off of the base
+     - +0.435
+     - 0.00
+     - +0.062
+     - 0
+     - 0 markers
+     - 1,229,160, SIGNOFF PASS
+   * - eco1-3
+     - b59fd9f
+     - full sign-off of the change level
+     - +0.389
+     - 0.00
+     - +0.062
+     - 0
+     - 0 markers
+     - 1,229,160, SIGNOFF OPEN (equiv)
 
 runs/timing/ holds excerpts of the timing reports of the signoff-7 layout
 (``make timing-excerpts RUN=signoff-7``), from the hand-off extraction, which
 equals sign-off's. runs/routed.png is made by ``make routed-picture`` from
-the routed layout of signoff-7. release-1.1.rst compares release 1.1 with
-release 1.0, figure by figure, each with its run.
+the routed base layout of signoff-9. release-1.1.rst compares release 1.1 with
+release 1.0, figure by figure, each with its run, and release-1.2.rst
+release 1.2's two levels with release 1.1.
