@@ -1109,6 +1109,11 @@ Changes after the freeze:
        through a multiplexer, 6,196 of them in the lanes and 804 in the
        register file, and every one of them clocked on every cycle
 
+   * - lane drop bits in header bits [19:16], at level ``roc_eco1`` only, as
+       a patch in eco/ (see Lane drop bits); the base RTL is unchanged
+     - change request after release 1.1: the trailer's drop count does not
+       tell the receiver which lanes are incomplete
+
 Every result after these changes is taken on the new netlist.
 
 The pad ring gives the die outline, which is fixed from the freeze on.
