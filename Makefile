@@ -102,16 +102,16 @@ signoff: $(CORNER_LIB) route gds views $(foreach corner,slow typ fast,build/pnr/
 	  eco1-synth eco1-route eco1-gds eco1-views $(foreach corner,slow typ fast,build/eco1/pnr/9_finish_$(corner).spef)
 	@mkdir -p build/signoff
 	status=0; \
-	( signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco1 \
-	    > build/signoff/eco1.log 2>&1; echo $$? > build/signoff/eco1.status ) & eco1=$$!; \
+	( eco1_status=0; signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco1 \
+	    > build/signoff/eco1.log 2>&1 || eco1_status=$$?; echo $$eco1_status > build/signoff/eco1.status ) & eco1=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
-	wait $$eco1; \
+	wait $$eco1 || status=1; \
 	tail -40 build/signoff/eco1.log; \
 	test "$$(cat build/signoff/eco1.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory own-checks > build/signoff/own.log 2>&1 & own=$$!; \
 	$(MAKE) --no-print-directory eco1-own-checks > build/signoff/own_eco1.log 2>&1 || status=1; \
 	wait $$own || status=1; \
-	grep -h '^OWN ' build/own/results.txt build/own_eco1/results.txt; \
+	grep -h '^OWN ' build/own/results.txt build/own_eco1/results.txt || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, which every other run leaves out on this die, once
