@@ -272,6 +272,15 @@ before the clock tree use ideal clocks.
      - 0
      - 0 markers
      - 1,229,160, SIGNOFF OPEN (equiv)
+   * - signoff-10
+     - 02019b3
+     - release run of both levels, release bars, own checks
+     - +0.435 (base), +0.389 (change)
+     - 0.00
+     - +0.062
+     - 0
+     - 0 markers
+     - base SIGNOFF PASS; change FAIL on equiv only
 
 runs/timing/ holds excerpts of the timing reports of the signoff-7 layout
 (``make timing-excerpts RUN=signoff-7``), from the hand-off extraction, which

@@ -69,8 +69,10 @@ leaves and three reset nets that took the new flip-flops.
    61 nets touched
    routed: 0 rule violations, 0 antenna violations
 
-The GDS keeps the base's fill and drops 684 metal fill squares beside the
-new wires (84 on Metal2, 112 on Metal3, 205 on Metal4, 283 on Metal5).
+The GDS keeps the base's fill and drops 784 metal fill squares beside the
+new wires (101 on Metal2, 112 on Metal3, 234 on Metal4, 337 on Metal5), the
+same in signoff-10. A first build of the same change DEF dropped 684; the
+cause of the difference was not found.
 
 .. list-table:: Flow reports (build/eco1/pnr against build/pnr)
    :header-rows: 1
