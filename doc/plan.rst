@@ -7,7 +7,8 @@ constant-fraction discrimination, fits their charge and time, sorts the hits of
 all 32 channels by time and sends them out in fixed time frames. The chip is one
 flat level, ``roc``, in IHP SG13G2, with a pad ring of 96 pads, ten SRAM macros
 and about 60,000 standard cells (31,000 were planned, see Sizes and margins),
-clocked at 135 MHz (7.407 ns).
+clocked at 135 MHz (7.407 ns). The same layout also serves a 150 MHz grade
+(6.667 ns, see Speed grades).
 
 The ports, registers and the order of events that meet on one resource are
 given in the interface description (doc/interface.rst). This document gives the
@@ -510,8 +511,9 @@ Clocks
      - 14.814
      - 80.0
 
-SPI is sampled in the ``clk`` domain, 13.5 times the highest SCLK rate, and has
-no clock of its own. The ADC clocks are asynchronous to ``clk`` and to each
+The periods are those of the mission's grade; the 150 MHz grade is given in
+Speed grades. SPI is sampled in the ``clk`` domain, 13.5 times the highest
+SCLK rate, and has no clock of its own. The ADC clocks are asynchronous to ``clk`` and to each
 other.
 
 Root clock gates sit at each lane (open while readout runs and the lane is
@@ -700,7 +702,7 @@ Modes
    * - func
      - 0
      - 0
-     - ``clk`` 135 MHz, ADC clocks 80 MHz
+     - ``clk`` 135 MHz (150 MHz in the faster grade), ADC clocks 80 MHz
    * - shift
      - 1
      - live
@@ -708,7 +710,7 @@ Modes
    * - bist
      - 0
      - 0
-     - ``clk`` 135 MHz, BIST started over SPI
+     - ``clk`` at the grade's full speed, BIST started over SPI
 
 Scan has four chains, stitched by location after the first global placement.
 Chain ``k`` enters on ``adc_a_data[0]`` to ``adc_d_data[0]`` for ``k`` = 0 to 3
@@ -828,6 +830,138 @@ Die
   bond-pad and seal-ring margin, 30 pads on the north and south edges and 18 on
   the east and west give about 3,040 x 2,080 um and a core of about
   2,400 x 1,440 um inside the pad ring.
+
+Speed grades
+------------
+
+One layout serves two speed grades of the same RTL. The mission's grade runs
+the core at 135 MHz (7.407 ns). The 150 MHz grade (6.667 ns) sends one hit
+every 8 core cycles as well, which gives the card 18.75 million hits per
+second in place of 16.9, 11% more output bandwidth at the same ADC rate. The
+layout is built and closed at 6.667 ns and signed off at the clocks of each
+grade, so a die serves either grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - modes
+     - 135 MHz grade (ns)
+     - 150 MHz grade (ns)
+   * - ``clk``
+     - func, bist
+     - 7.407
+     - 6.667
+   * - ``clk_div2``, ``out_clk``
+     - func, bist
+     - 14.814
+     - 13.333
+   * - ``clk``, ``clk_div2`` and ``out_clk``
+     - shift
+     - 40.0, 80.0, 80.0
+     - 40.0, 80.0, 80.0
+   * - ``adc_a_clk`` to ``adc_d_clk``
+     - func, bist
+     - 12.5
+     - 12.5
+
+BIST runs at the grade's full speed. Uncertainty, OCV, the port budgets and
+SPI are those of the mission's grade. The core period is set in one place,
+``constraints/roc_grade.sdc``, from the grade that a run names (``ROC_GRADE``,
+135 by default), and every mode's SDC takes it. A sign-off configuration
+names the grade in its modes, and the bench takes the grade's period from its
+design file, so the receiver FIFOs also run at the grade's ratio of ADC clock
+to core clock.
+
+At 150 MHz a sample time of 100 ns is 15 core cycles, a lane runs at 53% load,
+and a frame at ``k = 8`` lasts 3,840 core cycles, with 477.75 hit slots.
+The latency bound of 32 core cycles and every count in cycles stay as at
+135 MHz. SPI is sampled 15 times per SCLK period at 10 MHz, SCLK must stay
+high and low for two core periods (13.3 ns) each, and ``rst_n`` must stay low
+for 100 ns, 15 core periods.
+
+Budgets at 6.667 ns
+~~~~~~~~~~~~~~~~~~~
+
+The budgets that tighten at 6.667 ns are derived again below. The
+exceptions are those of the constraint files by clock and interface.
+
+SRAM read
+  The macros' clock to data out is 5.13 to 5.26 ns at the slow corner in
+  their Liberty, and 5.31 ns at the read register's load on the layout. With
+  5% OCV, 6.667 - 0.2 (uncertainty) - 5.31 x 1.05 - 0.34 (setup of a scan
+  flop) = 0.55 ns remains for wire and clock skew, against 1.29 ns at
+  135 MHz. The read register stays within 50 um of the pins (a wire of
+  50 um costs about 0.03 ns), and the macro's clock must still not arrive
+  later than the register's.
+
+Output port
+  The data leave the output registers on ``clk_div2`` and are sampled by the
+  FPGA half an ``out_clk`` period later, 6.667 ns in place of 7.407 ns.
+  Against the FPGA's 5.5 ns of setup that leaves 1.17 ns, plus the forwarded
+  clock's lag on the output registers' clock, for the register, the scan
+  output mux on ``out_data[3:0]`` and the output pad into 10 pF (4.3 ns).
+  Both clocks leave the divider, so the divider's place in the clock tree
+  cancels. Only the buffers between the divided clock's mux and the output
+  registers count against the port, and the tree keeps them to two stages.
+
+Reset and SPI inputs
+  ``rst_n``, ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` are bounded from
+  their pins to their synchronizers to a core period less the setup
+  uncertainty and 0.2 ns for the first stage's setup and clock arrival,
+  rounded down to 0.1 ns: 7.0 ns at 135 MHz and 6.2 ns at 150 MHz. The
+  bound keeps the pin-to-synchronizer delay within one core cycle, which the
+  reset-to-SPI wait of the interface description counts on. ``spi_miso`` is
+  then valid at most 6.2 + 3 x 6.667 + 10.0 = 36.2 ns after the falling SCLK
+  edge.
+
+ADC crossings
+  The bound of 6.0 ns on every path between ``clk`` and an ADC clock keeps
+  such a path within one period of the faster clock, which is ``clk`` at
+  either grade. It stays at 6.0 ns.
+
+Status outputs
+  ``spi_miso``, ``bist_done`` and ``bist_fail`` keep their bound of 10.0 ns to
+  the pin, which follows the board and not the core clock.
+
+Paths that miss at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's layout, timed at the clocks of the 150 MHz grade with its
+routed parasitics (run grade-1), misses setup at the slow corner on 14
+endpoints, and three more groups come within 0.2 ns. Hold does not change
+with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack at 6.667 ns
+     - closed by
+   * - frame assembler state and lane B's fit output into the CRC register
+       (``crc[3]`` to ``crc[15]``, 8 endpoints)
+     - -0.22 ns
+     - synthesis and repair at 6.667 ns
+   * - lane C CFD delayed sample and fit products (``s_x_delayed``,
+       ``m_time_low``, ``p1_x``, 6 endpoints)
+     - -0.17 ns
+     - synthesis and repair at 6.667 ns
+   * - reset synchronizer to the frame buffer read registers, recovery
+     - 0.00 ns
+     - repair at 6.667 ns
+   * - output registers to ``out_data``
+     - +0.05 ns
+     - two tree stages behind the divided clock's mux (see Output port)
+   * - ``rst_n`` to the receivers' reset synchronizers, at the bound of
+       6.2 ns
+     - -0.37 ns
+     - repair of the reset's buffer tree at the new bound
+   * - hit buffer reads
+     - +0.20 ns
+     - read register beside the pins, as at 135 MHz
+
+Every other endpoint had at least 0.4 ns. No path needs an RTL change, so
+the RTL stays as frozen for release 1.3.
 
 Floorplan
 ---------
@@ -1080,6 +1214,44 @@ Stage
   signal metal and vias free) and goals of no cell added, removed or moved.
   Equivalence compares its netlist with the patched RTL resynthesized.
 
+Synthesis by unit
+-----------------
+
+Synthesis builds each unit apart, so that a change inside one unit leaves the
+cells of every other unit as they were. A unit keeps the ports of its text,
+and no logic is optimised across them. The units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - instances
+   * - ``roc_clkrst``, ``roc_spi``, ``roc_regs``, ``roc_bist``, ``roc_readout``,
+       ``roc_merge``
+     - one each
+   * - ``roc_rx``
+     - four, built once for the worst of their places
+   * - ``roc_lane``
+     - four, one build for each value of ``LANE``
+   * - ``roc_frame``, and ``roc_frame_assembler`` inside it
+     - one each
+
+The core's glue and the pad ring are built with the chip's top. The netlist
+for layout is flat, with every cell named by its unit's path, so registers,
+clock gates, macros and pads keep the names that the constraints, the layout
+scripts and the sign-off configurations use. The numbers in made-up names
+follow what a gate computes, so they do not shift when other logic changes.
+
+A unit's build depends on the times at its ports. The base's synthesis writes
+those border times, and a change level's synthesis reads them, so that every
+unit whose text it leaves keeps its times and with them its cells. ``make
+eco1-unit-compare`` synthesizes the base and the patched RTL and compares the
+two netlists module by module. It fails if a module outside the changed
+unit differs.
+
+Keeping the units apart costs 2% of the cells (47,988 against 47,032 flat,
+without buffers and tie cells).
+
 RTL freeze
 ----------
 
@@ -1114,7 +1286,9 @@ Changes after the freeze:
      - change request after release 1.1: the trailer's drop count does not
        tell the receiver which lanes are incomplete
 
-Every result after these changes is taken on the new netlist.
+Every result after these changes is taken on the new netlist. Release 1.3
+changes no RTL: the 150 MHz grade and the synthesis by unit are new
+constraints and a new synthesis of the frozen RTL.
 
 The pad ring gives the die outline, which is fixed from the freeze on.
 
