@@ -1,5 +1,4 @@
-# gatesyn tools/synth.tcl netlist|units, with the inputs in the environment (tools/tools.mk)
-set run [lindex $argv 0]
+# gatesyn tools/synth.tcl, with the inputs in the environment (tools/tools.mk)
 set out $env(SYNTH_OUT)
 file mkdir $out
 
@@ -22,10 +21,15 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# the count run groups the flat build into its modules
-if {$run eq "units"} {
-  set_keep_hierarchy -all -across
+# Each unit is built apart, with the ports of its text and nothing optimised across them, so that
+# a change inside one unit leaves the cells of every other unit as they were. The frame assembler
+# is a unit of its own inside the frame unit. Copies of a unit are built once, for the worst of
+# their places.
+set units {
+  roc_clkrst roc_spi roc_regs roc_bist roc_readout roc_rx roc_lane roc_merge
+  roc_frame roc_frame_assembler
 }
+set_keep_hierarchy -ports $units
 
 set folders {}
 foreach folder $env(SYNTH_RTL_DIRS) {
@@ -54,30 +58,37 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-if {$run eq "netlist"} {
-  synthesize -stages $out/stages
-  report_results > $out/results.txt
-  report_estimate -path_count 4 > $out/estimate.txt
-  report_checks -path_count 20 -group_path_count 5 -format end > $out/endpoints.txt
-  report_checks -path_count 5 > $out/paths.txt
-  report_cell_usage > $out/cells.txt
-  write_netlist $out/$env(SYNTH_TOP).v
-  exit 0
+# A change level is built with the border times of the base's run, so that the units it leaves
+# keep their times and with them their cells. Made-up names follow what a gate computes, so
+# they too stay in the units that the change leaves.
+set options [list -content_names -stages $out/stages]
+if {[info exists env(SYNTH_BORDERS)] && $env(SYNTH_BORDERS) ne ""} {
+  lappend options -borders $env(SYNTH_BORDERS)
 }
+synthesize {*}$options
+report_results > $out/results.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 -group_path_count 5 -format end > $out/endpoints.txt
+report_checks -path_count 5 > $out/paths.txt
+report_cell_usage > $out/cells.txt
+report_borders > $out/borders.txt
+
+# the flat netlist for layout, its cells named by their unit's path, and the units as modules
+write_netlist -flat -paths $out/$env(SYNTH_TOP).v
+write_netlist $out/units.v
 
 # count by unit, buffers and tie cells left out
-synthesize
 set counted {}
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
   set levels [split $name /]
-  if {[llength $levels] > 2 && [lindex $levels 0] eq "u_core"} {
-    set unit [lindex $levels 1]
-  } elseif {[llength $levels] > 1 && [lindex $levels 0] eq "u_core"} {
-    set unit u_core
+  if {[llength $levels] > 1} {
+    set unit [lindex [split [lindex $levels 0] .] end]
   } elseif {[string match u_pad_* $name] || [string match u_corner_* $name]} {
     set unit pads
+  } elseif {[string match u_core.* $name]} {
+    set unit u_core
   } else {
     set unit top
   }
@@ -114,4 +125,3 @@ set cells [expr {[dict get $total logic] + [dict get $total registers]}]
 puts $report [format "%-12s %8d %10d %8d %8d %8d" total $cells [dict get $total registers] \
   [dict get $total buffers] [dict get $total macros] [dict get $total pads]]
 close $report
-report_results > $out/units_results.txt

@@ -11,17 +11,21 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(EQUIV); do $$tool --versi
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_ENV = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" \
-	SYNTH_RTL="$(SYNTH_RTL)" SYNTH_RTL_DIRS="$(RTL_DIRS)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff
+	SYNTH_RTL="$(SYNTH_RTL)" SYNTH_RTL_DIRS="$(RTL_DIRS)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
+	ROC_GRADE=$(BUILD_GRADE) SYNTH_BORDERS=$(SYNTH_BORDERS)
 
-$(eval $(call stamp_rule,$(SYNTH_DIR:build/%=%),$(SYNTH_RTL) $(RTL_LIBRARY) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(THREADS)))
+# border times of the units, for a change level's synthesis: those of the base's run
+SYNTH_BORDERS ?=
+
+$(eval $(call stamp_rule,$(SYNTH_DIR:build/%=%),$(SYNTH_RTL) $(RTL_LIBRARY) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_BORDERS),$(TOOL_VERSIONS) $(THREADS) grade=$(BUILD_GRADE)))
 
 $(SYNTH_NETLIST): $(call stamp,$(SYNTH_DIR:build/%=%)) $(CORNER_LIB)
 	@rm -rf $(SYNTH_DIR)/stages
 	@echo "synthesis of $(TOP) into $(SYNTH_DIR)"
-	@$(SYNTH_ENV) $(SYNTH) tools/synth.tcl netlist > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(SYNTH_ENV) $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@! grep 'SDC-002' $(SYNTH_DIR)/synth.log || { echo "a constraint failed in synthesis"; exit 1; }
-	@echo "count by unit"
-	@$(SYNTH_ENV) $(SYNTH) tools/synth.tcl units > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
+	@! grep 'FLOW-113' $(SYNTH_DIR)/synth.log | grep -v 'modules that keep the times at their borders' \
+	  || { echo "a unit did not keep its border times"; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/units.txt
 
