@@ -18,8 +18,13 @@ RTL_LIBRARY = $(filter-out $(RTL_FILES),$(wildcard $(addsuffix *.sv,$(RTL_DIRS))
 SDC_FUNC := constraints/roc_func.sdc
 SDC_SHIFT := constraints/roc_shift.sdc
 SDC_BIST := constraints/roc_bist.sdc
-SDC_PARTS := constraints/roc_common.sdc constraints/roc_adc.sdc constraints/roc_io.sdc
+SDC_PARTS := constraints/roc_grade.sdc constraints/roc_common.sdc constraints/roc_adc.sdc constraints/roc_io.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST) $(SDC_PARTS)
+
+# The layout is built and closed at the 150 MHz grade and signed off at the clocks of each grade
+# (constraints/roc_grade.sdc). Reports of either grade take GRADE.
+BUILD_GRADE := 150
+GRADE ?= $(BUILD_GRADE)
 
 # kit views at the slow corner, standard cells first because they set the units
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -87,31 +92,73 @@ SIGNOFF_JOBS ?= 4
 # for example --record, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-validate: $(CORNER_LIB)
-	signoff validate $(CONFIG)
-
-early: $(PLACED_DEF) $(CORNER_LIB)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
-
-# Both levels from a clean checkout: the base to GDS and the hand-off views,
-# then the change on its routed database, each signed off with the project's
-# own checks. The two levels are signed off side by side.
+# Four levels: the base and the change level, each at the clocks of the mission's grade and of the
+# 150 MHz grade. A level's sign-off folder is build/signoff/ and the name below.
+CONFIG_150 := signoff/roc_150.toml
 ECO1_CONFIG := signoff/roc_eco1.toml
+ECO1_CONFIG_150 := signoff/roc_eco1_150.toml
+LEVEL_CONFIGS := full:$(CONFIG) full_150:$(CONFIG_150) eco1:$(ECO1_CONFIG) eco1_150:$(ECO1_CONFIG_150)
 
-signoff: $(CORNER_LIB) route gds views $(foreach corner,slow typ fast,build/pnr/9_finish_$(corner).spef) \
+# the design files of the 150 MHz grade: the core clock of constraints/roc_grade.sdc
+GRADE_DESIGNS := build/design_150.json build/eco1/design_150.json
+
+build/design_150.json: design.json constraints/roc_grade.sdc scripts/grade_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grade_design.py design.json $@ --grade 150
+
+build/eco1/design_150.json: eco/design.json constraints/roc_grade.sdc scripts/grade_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grade_design.py eco/design.json $@ --grade 150
+
+validate: $(CORNER_LIB) $(GRADE_DESIGNS)
+	for level in $(LEVEL_CONFIGS); do signoff validate $${level#*:} || exit 1; done
+
+# every level's constraints on its earliest netlist: the base's placed DEF, the change's synthesis
+EARLY_JOBS ?= 2
+
+early: $(PLACED_DEF) $(CORNER_LIB) $(GRADE_DESIGNS) eco1-synth
+	@mkdir -p build/signoff
+	status=0; pids=; \
+	for level in full:$(CONFIG):$(PLACED_DEF) full_150:$(CONFIG_150):$(PLACED_DEF) \
+	    eco1:$(ECO1_CONFIG):$(ECO1_SYNTH_NETLIST) eco1_150:$(ECO1_CONFIG_150):$(ECO1_SYNTH_NETLIST); do \
+	  IFS=: read -r name config input <<< "$$level"; \
+	  signoff run $$config -j $(EARLY_JOBS) --early $$input --out build/signoff/early_$$name \
+	    > build/signoff/early_$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for job in $$pids; do wait $$job || status=1; done; \
+	for level in full full_150 eco1 eco1_150; do tail -3 build/signoff/early_$$level.log; done; \
+	exit $$status
+
+# Both layouts from a clean checkout: the base to GDS and the hand-off views, then the change on
+# its routed database. The two grades of a layout are signed off side by side, then the project's
+# own checks run on both layouts at both grades.
+signoff: $(CORNER_LIB) $(GRADE_DESIGNS) route gds views $(foreach corner,slow typ fast,build/pnr/9_finish_$(corner).spef) \
 	  eco1-synth eco1-route eco1-gds eco1-views $(foreach corner,slow typ fast,build/eco1/pnr/9_finish_$(corner).spef)
 	@mkdir -p build/signoff
 	status=0; \
-	( eco1_status=0; signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco1 \
-	    > build/signoff/eco1.log 2>&1 || eco1_status=$$?; echo $$eco1_status > build/signoff/eco1.status ) & eco1=$$!; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
-	wait $$eco1 || status=1; \
-	tail -40 build/signoff/eco1.log; \
-	test "$$(cat build/signoff/eco1.status)" = 0 || status=1; \
-	$(MAKE) --no-print-directory own-checks > build/signoff/own.log 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory eco1-own-checks > build/signoff/own_eco1.log 2>&1 || status=1; \
-	wait $$own || status=1; \
-	grep -h '^OWN ' build/own/results.txt build/own_eco1/results.txt || status=1; \
+	level() { signoff run $$2 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$1 > build/signoff/$$1.log 2>&1; \
+	  echo $$? > build/signoff/$$1.status; }; \
+	for pair in "full full_150" "eco1 eco1_150"; do \
+	  for name in $$pair; do \
+	    for entry in $(LEVEL_CONFIGS); do [ "$${entry%%:*}" = "$$name" ] && level $$name $${entry#*:} & done; \
+	  done; \
+	  wait; \
+	done; \
+	for name in full full_150 eco1 eco1_150; do \
+	  echo "== $$name"; tail -3 build/signoff/$$name.log; test "$$(cat build/signoff/$$name.status)" = 0 || status=1; \
+	done; \
+	own=; \
+	for grade in 135 150; do \
+	  suffix=$$( [ $$grade = 135 ] || echo _$$grade ); \
+	  $(MAKE) --no-print-directory own-checks OWN_GRADE=$$grade OWN_DIR=build/own$$suffix \
+	    > build/signoff/own$$suffix.log 2>&1 & own="$$own $$!"; \
+	  $(MAKE) --no-print-directory eco1-own-checks OWN_GRADE=$$grade ECO1_OWN_DIR=build/own_eco1$$suffix \
+	    > build/signoff/own_eco1$$suffix.log 2>&1 & own="$$own $$!"; \
+	done; \
+	for job in $$own; do wait $$job || status=1; done; \
+	for folder in own own_150 own_eco1 own_eco1_150; do \
+	  echo "== $$folder"; grep -h '^OWN ' build/$$folder/results.txt || status=1; \
+	done; \
 	exit $$status
 
 # The kit's extra DRC rules, which every other run leaves out on this die, once

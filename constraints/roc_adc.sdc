@@ -8,7 +8,8 @@ foreach lane {a b c d} {
 # Every path between clk and an adc clock crosses through a receiver FIFO: Gray pointers and the
 # write enable into two-stage synchronizers, FIFO words qualified by the synchronized pointer, and
 # the receiver reset into the write-side reset synchronizer. The bound keeps each such path within
-# one period of the faster clock, and hold is not checked because the clocks have no fixed phase.
+# one period of the faster clock, clk, at either speed grade (6.667 ns at 150 MHz), and hold is not
+# checked because the clocks have no fixed phase.
 foreach lane {a b c d} {
   set adc [get_clocks adc_${lane}_clk]
   set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk] -to $adc

@@ -1,12 +1,17 @@
 set constraints [file dirname [info script]]
 
-# core clock, at its pad
-create_clock -name clk -period 7.407 [get_ports clk]
+# core clock, at its pad, at the period of the speed grade
+source $constraints/roc_grade.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 
 # The divided clock is created on the output mux behind the divider, because the tree builder
-# crashes on a generated clock at the divider flop's own output.
-create_generated_clock -name clk_div2 -source [get_ports clk] -divide_by 2 \
-  [get_pins u_core.u_frame.u_out_mux.u_cell/X]
+# crashes on a generated clock at the divider flop's own output. Synthesis keeps the frame unit
+# as a module of its own, where the mux lies behind a hierarchy separator.
+set divided_clock_source [get_pins -quiet u_core.u_frame.u_out_mux.u_cell/X]
+if {[llength $divided_clock_source] == 0} {
+  set divided_clock_source [get_pins u_core.u_frame/u_out_mux.u_cell/X]
+}
+create_generated_clock -name clk_div2 -source [get_ports clk] -divide_by 2 $divided_clock_source
 
 # The forwarded clock is the divider output inverted, so it counts from clk as a division by two
 # with its rising edge half a period after that of clk_div2.

@@ -8,11 +8,11 @@ PNR_STAGES := 1_floorplan 2_macros 3_scan 4_pdn 5_place
 pnr_tool = $(or $(PNR),$(error PNR is empty: tools/tools.mk names the place-and-route tool))
 openroad_tool = $(or $(OPENROAD),$(error OPENROAD is empty: tools/tools.mk names it))
 
-PNR_ENV = PNR_OUT=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC)
+PNR_ENV = PNR_OUT=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) ROC_GRADE=$(BUILD_GRADE)
 
 # $(call pnr_stage,STAGE,SCRIPT,INPUTS)
 define pnr_stage
-$(eval $(call stamp_rule,pnr/$(1),$(2) $(PNR_COMMON) $(3),$(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,pnr/$(1),$(2) $(PNR_COMMON) $(3),$(TOOL_VERSIONS) grade=$(BUILD_GRADE)))
 $(call stamp,pnr/$(1)): $(3)
 
 $(PNR_DIR)/$(1).odb: $(call stamp,pnr/$(1)) $(3)

@@ -26,9 +26,10 @@ def main():
     parser.add_argument("--stuck", type=int, help="macro with a stuck data bit, as numbered in BIST_FAIL")
     parser.add_argument("--macros", type=int, required=True, help="macros that BIST must test")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--period-ns", default="7.407")
     args = parser.parse_args()
 
-    command = [args.bench, "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
+    command = [args.bench, f"+period_ns={args.period_ns}", "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
     if args.stuck is not None:
         command.append(f"+stuck={args.stuck}")
     start = time.monotonic()

@@ -1,4 +1,7 @@
 OWN_DIR ?= build/own
+# speed grade of the checks, which sets the core period of the benches and the constraints' clocks
+OWN_GRADE ?= 135
+OWN_PERIOD = $(shell echo 'source constraints/roc_grade.sdc; puts $$core_period' | ROC_GRADE=$(OWN_GRADE) tclsh)
 OWN_THREADS ?= 4
 OWN_SEED ?= 1
 
@@ -76,12 +79,12 @@ BIST_MACROS := 10
 bist-gate:
 	$(call own_bench,$(OWN_DIR)/bist/obj/Vbist_gate_tb,bist-gate,cycles)
 	$(PYTHON) scripts/bist_gate.py --bench $(OWN_DIR)/bist/obj/Vbist_gate_tb --log $(OWN_DIR)/bist/run.log \
-	  --seed $(OWN_SEED) --macros $(BIST_MACROS)
+	  --seed $(OWN_SEED) --macros $(BIST_MACROS) --period-ns $(OWN_PERIOD)
 
 idle-power: $(OWN_LAYOUT)
 	$(call own_bench,$(OWN_DIR)/power/obj/Vroc_tb,idle-power,%)
-	$(PYTHON) scripts/power_idle.py --bench $(OWN_DIR)/power/obj/Vroc_tb --tool "$(OPENROAD)" --def $(OWN_DEF) \
-	  --sdc $(SDC_FUNC) $(if $(OWN_SPEF),--spef $(subst CORNER,typ,$(OWN_SPEF))) --out $(OWN_DIR)/power
+	ROC_GRADE=$(OWN_GRADE) $(PYTHON) scripts/power_idle.py --bench $(OWN_DIR)/power/obj/Vroc_tb --tool "$(OPENROAD)" \
+	  --def $(OWN_DEF) --period-ns $(OWN_PERIOD) --sdc $(SDC_FUNC) $(if $(OWN_SPEF),--spef $(subst CORNER,typ,$(OWN_SPEF))) --out $(OWN_DIR)/power
 
 # RTL and both netlists from unknown states, in four states
 xcheck:
@@ -91,8 +94,8 @@ xcheck:
 	  layout '$(call four_state_sim,xcheck_tb,$(OWN_NETLIST) $(OWN_KIT_MODELS) tests/xcheck_tb.sv,netlist)'
 
 clock-check: $(OWN_LAYOUT)
-	$(PYTHON) scripts/clock_check.py --tool "$(OPENROAD)" --def $(OWN_DEF) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
-	  --out $(OWN_DIR)/clock
+	ROC_GRADE=$(OWN_GRADE) $(PYTHON) scripts/clock_check.py --tool "$(OPENROAD)" --def $(OWN_DEF) \
+	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --out $(OWN_DIR)/clock
 
 utilization: $(OWN_DEF)
 	$(PYTHON) scripts/utilization.py --def $(OWN_DEF) --limit "$(OWN_UTILIZATION_LIMIT)" --lef $(OWN_LEFS)
