@@ -174,6 +174,32 @@ if {[llength $passed] > 0} {
   $first setPlacementStatus PLACED
 }
 
+# The output registers on clk_div2 launch against the forwarded clock, which
+# leaves the divider without the tree, so every buffer stage in front of them
+# costs the output port its delay. A root buffer that drives only one other
+# buffer is taken out of the tree.
+set net [[[$block findInst $name] findITerm X] getNet]
+while {1} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    break
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$root getMaster] getName]]} {
+    break
+  }
+  set root_output [[$root findITerm X] getNet]
+  set next [lmap iterm [$root_output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $next] != 1 || ![string match sg13g2_buf_* [[[[lindex $next 0] getInst] getMaster] getName]]} {
+    break
+  }
+  [lindex $next 0] disconnect
+  [lindex $next 0] connect $net
+  puts "clk_div2: root buffer [$root getName] taken out"
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_output
+}
+
 # The receivers' fences keep every other cell out of the escape strips, so
 # the adc clock muxes and the tree builder's buffers of the receivers' clocks
 # stand inside the macro row, and each such clock crosses the row twice. A

@@ -343,7 +343,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   # The chain's last register replaces the tie at the test multiplexer of its
   # output. Where synthesis has folded the tie into an AND with the inverted
-  # test_mode, that gate becomes the multiplexer; else one is added.
+  # test_mode (an and2 with test_mode inverted, or a nor2b with test_mode on
+  # A), that gate becomes the multiplexer; else one is added.
   set c2p [$out_pad findITerm c2p]
   set functional [$c2p getNet]
   set driver [driver_of $functional]
@@ -361,6 +362,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend tied $iterm
       } elseif {$source_net eq $test_mode && $inversions % 2 == 1} {
         set inverted $iterm
+      } elseif {$source_net eq $test_mode} {
+        set direct $iterm
       } else {
         set data_input $iterm
       }
@@ -371,7 +374,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $iterm disconnect
     $iterm connect $previous
     puts "chain $chain: tie at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] replaced"
-  } elseif {$driver ne "NULL" && [regexp {^sg13g2_and2_} [[$gate getMaster] getName]] && [info exists inverted] && $data_input ne ""} {
+  } elseif {$driver ne "NULL" && $data_input ne "" && (
+      ([regexp {^sg13g2_and2_} [[$gate getMaster] getName]] && [info exists inverted]) ||
+      ([regexp {^sg13g2_nor2b_} [[$gate getMaster] getName]] && [info exists direct] &&
+       [[$direct getMTerm] getName] eq "A" && [[$data_input getMTerm] getName] eq "B_N"))} {
     set data [$data_input getNet]
     lassign [$gate getLocation] x y
     set name [$gate getName]
@@ -395,7 +401,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [$mux findITerm X] connect $pad_side
     puts "chain $chain: test multiplexer scan_out_mux_$chain added"
   }
-  unset -nocomplain inverted
+  unset -nocomplain inverted direct
   puts "chain $chain: [llength $ordered] registers, [lindex $scan_in_ports $chain] to [lindex $scan_out_ports $chain]"
 }
 close $chain_file
