@@ -29,12 +29,33 @@ eco1-src: $(ECO1_SRC)/patched
 
 # Synthesis of the patched RTL with the base's script and settings, the reference of the change's
 # equivalence check, which must hold the four flag registers as flip-flops.
-eco1-synth: eco1-src
+eco1-synth: eco1-src $(SYNTH_NETLIST)
 	test -n "$(ECO1_RTL)"
-	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO1_SYNTH) RTL_FILES="$(ECO1_RTL)" SYNTH_RTL="$(ECO1_RTL)" synth
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO1_SYNTH) RTL_FILES="$(ECO1_RTL)" SYNTH_RTL="$(ECO1_RTL)" \
+	  SYNTH_BORDERS=$(SYNTH_DIR)/borders.txt synth
 	grep -E '^ *sg13g2_[a-z0-9_]+ \\u_core\.u_frame\.u_assembler\.lane_dropped\[' $(ECO1_SYNTH_NETLIST) || true
 	test "$$(grep -cE '^ *sg13g2_df[a-z0-9_]+ \\u_core\.u_frame\.u_assembler\.lane_dropped\[[0-3]\]' $(ECO1_SYNTH_NETLIST))" -eq 4 \
 	  || { echo "$(ECO1_SYNTH_NETLIST) lacks the four lane_dropped flip-flops"; exit 1; }
 
 eco1-model-check: eco1-src
 	$(PYTHON) $(ECO1_SRC)/model/roc_model.py
+
+# The base's and the patched RTL's netlists, module by module: only the frame unit, which holds
+# the assembler, and the chip's top, whose buffers on the nets into that unit follow its loads,
+# may differ.
+ECO1_CHANGED_MODULES := roc_frame_assembler roc_frame roc_chip
+
+eco1-unit-compare: eco1-synth
+	$(PYTHON) scripts/compare_units.py $(SYNTH_DIR)/units.v $(ECO1_SYNTH)/units.v \
+	  --changed $(ECO1_CHANGED_MODULES) --report $(ECO1_SYNTH)/unit_compare.txt
+
+# Seen to fail: a lane of the patched netlist with one cell's master changed.
+eco1-unit-compare-negative: eco1-synth
+	awk '/^module roc_lane__/ { lane = 1 } lane && !done && sub(/sg13g2_inv_1 /, "sg13g2_inv_2 ") { done = 1 } { print }' \
+	  $(ECO1_SYNTH)/units.v > $(ECO1_SYNTH)/units_bad.v
+	! cmp -s $(ECO1_SYNTH)/units.v $(ECO1_SYNTH)/units_bad.v
+	! $(PYTHON) scripts/compare_units.py $(SYNTH_DIR)/units.v $(ECO1_SYNTH)/units_bad.v \
+	  --changed $(ECO1_CHANGED_MODULES) --report $(ECO1_SYNTH)/unit_compare_bad.txt
+	grep -q '^FAIL: module roc_lane__[0-9a-f]* differs but the change is not in it' $(ECO1_SYNTH)/unit_compare_bad.txt
+
+.PHONY: eco1-unit-compare eco1-unit-compare-negative

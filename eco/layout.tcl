@@ -168,34 +168,55 @@ set running_q [register u_core.u_frame.running_q]
 set count_gate [lindex [find_inst *u_assembler.u_count_gate.u_cell] 0]
 set gate_open [pin_net $count_gate SCE]
 
-# The base forms each header bit in one gate, fed by the hit bit and read by
-# the CRC tree and the write stage; the change takes its output.
+# The base forms each header bit from its hit bit in the gates that the CRC
+# tree and the write stage read, where the header state masks the hit bit.
+# Each such gate is a NAND or an AND-OR-invert whose output goes low when the
+# hit bit's term is true, so the change forces that output low while the
+# header is written and the lane's flag is set. Synthesis may form a bit in
+# one gate for both readers or in one gate each; the scan path of a hit
+# register (the next scan input, a lockup latch) is left as it is.
 set header_gates {}
 foreach lane {0 1 2 3} {
   set bit [expr {16 + $lane}]
   set hit_net [pin_net [register $assembler.hold_hit\[$bit\]] Q]
-  set gates [lmap iterm [loads $hit_net] {expr {[[$iterm getMTerm] getName] ne "SCD" ? [$iterm getInst] : [continue]}}]
-  if {[llength $gates] != 1 || [is_buffer [lindex $gates 0]]} {
-    error "hold_hit\[$bit\] feeds [llength $gates] gates, one logic gate expected"
+  set gates {}
+  foreach iterm [loads $hit_net] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD" || [string match scan_lockup_* [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^sg13g2_(nand[234]|a[0-9]+oi)_} [[$inst getMaster] getName]]} {
+      error "hold_hit\[$bit\] feeds [$inst getName], a [[$inst getMaster] getName], where a NAND or AND-OR-invert was expected"
+    }
+    lappend gates $inst
   }
-  lappend header_gates [lindex $gates 0]
+  if {[llength $gates] == 0} {
+    error "hold_hit\[$bit\] feeds no header gate"
+  }
+  foreach gate $gates {
+    lappend header_gates [list $lane $gate]
+  }
+  puts $report "header bit $bit: [llength $gates] gates, [join [lmap gate $gates {$gate getName}] {, }]"
 }
 set sum_x 0.0
 set sum_y 0.0
-foreach gate $header_gates {
-  lassign [center $gate] x y
+foreach pair $header_gates {
+  lassign [center [lindex $pair 1]] x y
   set sum_x [expr {$sum_x + $x}]
   set sum_y [expr {$sum_y + $y}]
 }
-set anchor [list [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
+set anchor [list [expr {$sum_x / [llength $header_gates]}] [expr {$sum_y / [llength $header_gates]}]]
 puts $report [format "header gates centered at (%.1f %.1f) um" {*}$anchor]
 
 # header state, header written, run start and clear
 set state_1_low [wire_spare inv $anchor [list A [pin_net $state_1 Q]] eco1_state_1_n]
 set header_state [wire_spare and2 $anchor [list A [pin_net $state_0 Q] B $state_1_low] eco1_header_state]
 set not_written [wire_spare nand2 $anchor [list A $header_state B [pin_net $state_1 D]] eco1_header_not_written]
-set running_q_low [wire_spare inv $anchor [list A [pin_net $running_q Q]] eco1_running_q_n]
-set run_start [wire_spare and2 $anchor [list A [pin_net $running_q D] B $running_q_low] eco1_run_start]
+# The run start gates sit at the running register, whose input net is a short
+# one of the readout unit's; a load far out on it would slow that unit's paths.
+set running_point [center $running_q]
+set running_q_low [wire_spare inv $running_point [list A [pin_net $running_q Q]] eco1_running_q_n]
+set run_start [wire_spare and2 $running_point [list A [pin_net $running_q D] B $running_q_low] eco1_run_start]
 set clear [wire_spare or2 $anchor [list A $run_start B $gate_open] eco1_flag_clear]
 
 # flags and their next values
@@ -216,15 +237,62 @@ foreach lane {0 1 2 3} {
     {*}[center $flop] [lindex $lanes $lane]]
 }
 
-# header bits: the base gate's loads move to an AND with the flag's NAND
-foreach lane {0 1 2 3} gate $header_gates {
-  set output [lindex [lmap iterm [$gate getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set bit_net [$output getNet]
-  $output disconnect
-  set base_bit [odb::dbNet_create $block eco1_header_base_n_$lane]
-  $output connect $base_bit
-  set flag_n [wire_spare nand2 [center $gate] [list A $flags($lane) B $header_state] eco1_header_flag_n_$lane]
-  wire_spare and2 [center $gate] [list A $base_bit B $flag_n] $bit_net 1
+# header bits: each header gate's loads move to an AND with the lane's flag NAND
+proc output_of {inst} {
+  return [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+}
+foreach lane {0 1 2 3} {
+  set gates [lmap pair $header_gates {expr {[lindex $pair 0] == $lane ? [lindex $pair 1] : [continue]}}]
+  set flag_n [wire_spare nand2 [center [lindex $gates 0]] [list A $flags($lane) B $header_state] eco1_header_flag_n_$lane]
+
+  # A NAND of the hit bit masks it with not-header on its other input. An
+  # AND-OR-invert that merges the hit bit with another word leaves the mask to
+  # the NOR that it feeds, whose other input is that not-header inverted; the
+  # NOR's mask is then lifted too while the flag is written.
+  set masks {}
+  foreach gate $gates {
+    if {[regexp {^sg13g2_nand2_} [[$gate getMaster] getName]]} {
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [pin_net $gate [[$iterm getMTerm] getName]] ne [pin_net [register $assembler.hold_hit\[[expr {16 + $lane}]\]] Q]} {
+          lappend masks [$iterm getNet]
+        }
+      }
+    }
+  }
+  set index 0
+  foreach gate $gates {
+    set output [output_of $gate]
+    set bit_net [$output getNet]
+    if {[regexp {^sg13g2_a[0-9]+oi_} [[$gate getMaster] getName]]} {
+      set readers [loads $bit_net]
+      set mask_pin {}
+      if {[llength $readers] == 1 && [regexp {^sg13g2_nor2_} [[[[lindex $readers 0] getInst] getMaster] getName]]} {
+        set nor [[lindex $readers 0] getInst]
+        foreach iterm [$nor getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getNet] eq $bit_net} {
+            continue
+          }
+          set source [driver [$iterm getNet]]
+          if {$source ne "NULL" && [regexp {^sg13g2_inv_} [[[$source getInst] getMaster] getName]] &&
+              [pin_net [$source getInst] A] in $masks} {
+            set mask_pin $iterm
+          }
+        }
+      }
+      if {$mask_pin eq ""} {
+        error "[$gate getName] feeds no NOR masked by the header state"
+      }
+      set header_net [$mask_pin getNet]
+      rewire $mask_pin [odb::dbNet_create $block eco1_header_mask_${lane}_$index]
+      wire_spare and2 [center $nor] [list A $header_net B $flag_n] [$mask_pin getNet] 1
+      puts $report "header bit [expr {16 + $lane}]: mask of [$nor getName] lifted while the flag is written"
+    }
+    $output disconnect
+    set base_bit [odb::dbNet_create $block eco1_header_base_n_${lane}_$index]
+    $output connect $base_bit
+    wire_spare and2 [center $gate] [list A $base_bit B $flag_n] $bit_net 1
+    incr index
+  }
 }
 
 # Clock and reset of the new flip-flops: a leaf of the branch that clocks
