@@ -29,15 +29,23 @@ def region(layout, cell, number, datatype):
     return found.merged()
 
 
-# fill cells of the base, such as the top-metal fill, come over whole
-fill_cells = 0
+# Fill cells of the base, such as the top-metal fill, come over whole. The
+# kit's fill places them as arrays, so each instance keeps its array and each
+# cell is copied once.
+fill_cells = {}
+fill_placements = 0
 for instance in base_top.each_inst():
-    if not instance.cell.name.endswith("_FILL_CELL"):
+    name = instance.cell.name
+    if not name.endswith("_FILL_CELL"):
         continue
-    target = eco.create_cell(instance.cell.name)
-    target.copy_tree(instance.cell)
-    eco_top.insert(pya.CellInstArray(target.cell_index(), instance.trans))
-    fill_cells += 1
+    if name not in fill_cells:
+        target = eco.create_cell(name)
+        target.copy_tree(instance.cell)
+        fill_cells[name] = target.cell_index()
+    array = instance.cell_inst.dup()
+    array.cell_index = fill_cells[name]
+    eco_top.insert(array)
+    fill_placements += array.size()
 
 # fill shapes of the base's top cell, less those beside new metal
 dropped_total = 0
@@ -57,5 +65,9 @@ for info in base.layer_infos():
     dropped_total += dropped
     print(f"{info.layer}/{info.datatype}: {fill.count()} fill shapes, {dropped} dropped beside new metal")
 
-eco.write(output_file)
-print(f"fill cells {fill_cells}, fill shapes dropped {dropped_total}, wrote {output_file}")
+# Dates are left out of the records, so that the same inputs give the same bytes.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+eco.write(output_file, options)
+print(f"fill cells {len(fill_cells)} placed {fill_placements} times, fill shapes dropped {dropped_total}, "
+      f"wrote {output_file}")

@@ -230,5 +230,8 @@ for number, goal in goals.items():
           f"{100 * (drawn_total + fill_total) / die_area:.1f}% of the die with drawn metal "
           f"({time.time() - start:.0f} s)")
 
-layout.write(output_file)
+# Dates are left out of the records, so that the same inputs give the same bytes.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output_file, options)
 print(f"wrote {output_file} in {time.time() - start:.0f} s")

@@ -59,5 +59,8 @@ missing = sorted(wanted - placed)
 if missing:
     raise RuntimeError(f"{len(missing)} placed cells were lost in the merge, such as {', '.join(missing[:5])}")
 
-layout.write(out)
+# Dates are left out of the records, so that the same inputs give the same bytes.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"wrote {out}: {len(wanted)} cells placed in {top}, seal ring {seal_top.name}")
