@@ -56,7 +56,7 @@ $(CORNER_LIB): signoff/corner_lib.py
 
 FORCE:
 .PHONY: FORCE synth equiv equiv-placed place early check signoff validate drc-extra \
-	check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-floorplan-negative check-equiv-placed check-early check-hold-mux check-eco1-bench check-eco1-unit
+	check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-floorplan-negative check-equiv-placed check-early check-hold-mux check-eco1-bench check-eco1-unit check-eco1-units
 
 # synthesis folder, or a trial at another fit window depth (make synth WINDOW=4)
 ifdef WINDOW
@@ -170,7 +170,7 @@ drc-extra: $(CORNER_LIB) gds
 	signoff run build/signoff/roc_extra.toml -j $(SIGNOFF_JOBS) --only drc --out build/signoff/drc_extra
 
 # CI set, each check run on its own so that one failure does not hide the others
-CHECKS := check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-floorplan-negative check-equiv-placed check-early check-hold-mux check-eco1-bench check-eco1-unit
+CHECKS := check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-floorplan-negative check-equiv-placed check-early check-hold-mux check-eco1-bench check-eco1-unit check-eco1-units
 
 check-validate: validate
 
@@ -185,6 +185,9 @@ check-eco1-bench: $(CORNER_LIB) eco1-src eco1-model-check
 
 # the change's unit bench of the cycle rule, and both benches seen to fail on bad designs
 check-eco1-unit: eco1-unit eco1-unit-negative eco1-bench-negative
+
+# the base's and the change's netlists unit by unit, and the comparison seen to fail
+check-eco1-units: eco1-unit-compare eco1-unit-compare-negative
 
 check-place: place
 

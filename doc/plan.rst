@@ -871,7 +871,8 @@ SPI are those of the mission's grade. The core period is set in one place,
 135 by default), and every mode's SDC takes it. A sign-off configuration
 names the grade in its modes, and the bench takes the grade's period from its
 design file, so the receiver FIFOs also run at the grade's ratio of ADC clock
-to core clock.
+to core clock. Synthesis and the layout always name the 150 MHz grade, so the
+netlist that CI places and proves is the one that is released.
 
 At 150 MHz a sample time of 100 ns is 15 core cycles, a lane runs at 53% load,
 and a frame at ``k = 8`` lasts 3,840 core cycles, with 477.75 hit slots.
@@ -888,28 +889,34 @@ exceptions are those of the constraint files by clock and interface.
 
 SRAM read
   The macros' clock to data out is 5.13 to 5.26 ns at the slow corner in
-  their Liberty, and 5.31 ns at the read register's load on the layout. With
+  their Liberty, and 5.31 ns at the read register's load on the layout (the
+  figure of Sizes and margins, 5.32 ns, was taken before the layout). With
   5% OCV, 6.667 - 0.2 (uncertainty) - 5.31 x 1.05 - 0.34 (setup of a scan
   flop) = 0.55 ns remains for wire and clock skew, against 1.29 ns at
-  135 MHz. The read register stays within 50 um of the pins (a wire of
+  135 MHz by the same figures. The read register stays within 50 um of the pins (a wire of
   50 um costs about 0.03 ns), and the macro's clock must still not arrive
   later than the register's.
 
 Output port
   The data leave the output registers on ``clk_div2`` and are sampled by the
   FPGA half an ``out_clk`` period later, 6.667 ns in place of 7.407 ns.
-  Against the FPGA's 5.5 ns of setup that leaves 1.17 ns, plus the forwarded
-  clock's lag on the output registers' clock, for the register, the scan
-  output mux on ``out_data[3:0]`` and the output pad into 10 pF (4.3 ns).
-  Both clocks leave the divider, so the divider's place in the clock tree
-  cancels. Only the buffers between the divided clock's mux and the output
-  registers count against the port, and the tree keeps them to two stages.
+  Against the FPGA's 5.5 ns of setup and the 0.2 ns uncertainty that leaves
+  0.97 ns, plus the forwarded clock's lag on the output registers' clock,
+  for the register, the scan output mux on ``out_data[3:0]`` and the output
+  pad into 10 pF (4.3 ns). The data pad and the clock pad share no path, so
+  5% OCV on both costs about 0.43 ns of it. Both clocks leave the divider, so
+  the divider's place in the clock tree cancels. Only the buffers between the
+  divided clock's mux and the output registers count against the port, so
+  the tree keeps them to two stages, and the scan output mux takes the place
+  of the gate that masks ``out_data[3:0]`` in test mode, not a stage of its
+  own.
 
 Reset and SPI inputs
   ``rst_n``, ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` are bounded from
   their pins to their synchronizers to a core period less the setup
-  uncertainty and 0.2 ns for the first stage's setup and clock arrival,
-  rounded down to 0.1 ns: 7.0 ns at 135 MHz and 6.2 ns at 150 MHz. The
+  uncertainty and 0.2 ns for the first stage's clock arrival, rounded down
+  to 0.1 ns: 7.0 ns at 135 MHz and 6.2 ns at 150 MHz. The timer takes the
+  first stage's own setup off the bound as well. The
   bound keeps the pin-to-synchronizer delay within one core cycle, which the
   reset-to-SPI wait of the interface description counts on. ``spi_miso`` is
   then valid at most 6.2 + 3 x 6.667 + 10.0 = 36.2 ns after the falling SCLK
@@ -960,8 +967,11 @@ with the period.
      - +0.20 ns
      - read register beside the pins, as at 135 MHz
 
-Every other endpoint had at least 0.4 ns. No path needs an RTL change, so
-the RTL stays as frozen for release 1.3.
+The other endpoints under 0.4 ns were read registers, clock gate enables
+(+0.13 ns worst, a prefetch fill of lane C) and paths inside the lanes. The
+first layout of release 1.3 at 6.667 ns closed every ``clk`` path with
++0.21 ns or more (run grade-2), those that cross from a lane into the frame
+unit included, so no path needs an RTL change and the RTL stays as frozen.
 
 Floorplan
 ---------
@@ -1099,10 +1109,12 @@ Lane drop bits
 The first change request after release 1.1 reports in each frame header which
 lanes dropped hits, because the trailer counts the drops of all lanes
 together and the receiver cannot tell which eight channels are incomplete. It
-is carried as a metal-only change on the spare cells of the 1.1 base, whose
-RTL, testbench and flow scripts stay as released. The changed RTL, model and
-testbench are patches (eco/), which make applies to copies; the level is
-``roc_eco1``.
+is carried as a metal-only change on the spare cells of the base, whose
+RTL, testbench and flow scripts stay as released. Release 1.2 carried it on
+the 1.1 base with spares, release 1.3 carries the same patches onto the new
+base of Synthesis by unit, and the level is signed off at both speed grades.
+The changed RTL, model and testbench are patches (eco/), which make applies to
+copies; the level is ``roc_eco1``.
 
 Function
   Header bit ``16 + l`` is 1 when lane ``l`` (A is 0) dropped at least one hit
@@ -1164,15 +1176,23 @@ Gates
        - OR of ``R`` and ``gate_open``
      * - next flag, each lane
        - NOR of ``C`` and NOR of (drop, AND of flag and ``N``)
-     * - header bit, each lane
+     * - header bit, each header gate
        - AND of the base gate's output and NAND of flag and ``H``
 
-  The base netlist forms each of the header's bits [19:16] in one gate, the
-  inverted AND of ``hold_hit[16 + l]`` and not-header, which feeds both the
-  CRC tree and the record path. Its loads move to the new AND gate, so the CRC
-  and the frame buffer take the flag in the header state and the hit bit
-  elsewhere. In all: 4 flip-flops, 10 AND, 5 NAND, 8 NOR and 1 OR gate and
-  2 inverters, from the groups nearest the gates that they connect to. The
+  The base netlist forms each of the header's bits [19:16] from
+  ``hold_hit[16 + l]`` in the gates that the CRC tree and the record path
+  read, where the header state masks the hit bit. Each such gate is a NAND or
+  an AND-OR-invert whose output is low while the hit bit's term is true.
+  The base of release 1.3 has one such gate for bits 16 to 18, read by both
+  paths, and two for bit 19: a NAND for the CRC and an AND-OR-invert that
+  also takes the trailer's drop count for the record path. The loads of each
+  gate move to a new AND gate, so the CRC and the frame buffer take the flag
+  in the header state and the hit bit elsewhere. The AND-OR-invert leaves the
+  header mask to the NOR that it feeds, whose header input passes one more
+  AND with the flag's NAND, so that the mask lifts while the flag is written.
+  In all: 4 flip-flops, 12 AND, 5 NAND, 8 NOR and 1 OR gate and 2 inverters,
+  from the groups nearest the gates that they connect to. The run start's two gates sit at
+  ``running_q``, because its D input is a short net of the readout unit. The
   header-bit paths lengthen by one gate and the wire to its group, on the
   CRC path of the header; the ECO's timing reports give their slack.
   Equivalence with the resynthesized patched RTL proves the mapping.
@@ -1246,8 +1266,10 @@ A unit's build depends on the times at its ports. The base's synthesis writes
 those border times, and a change level's synthesis reads them, so that every
 unit whose text it leaves keeps its times and with them its cells. ``make
 eco1-unit-compare`` synthesizes the base and the patched RTL and compares the
-two netlists module by module. It fails if a module outside the changed
-unit differs.
+two netlists module by module. It fails if a module outside the frame unit
+and the chip's top differs. The top holds the buffers on the nets between
+units, which are sized for their loads, so a change that loads such a net
+can change them (three buffers for the lane drop bits).
 
 Keeping the units apart costs 2% of the cells (47,988 against 47,032 flat,
 without buffers and tie cells).

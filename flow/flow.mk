@@ -221,10 +221,10 @@ gds: $(FINAL_GDS)
 .PHONY: gds drc-window drc-window-negative
 
 # hand-off views: GDS, routed DEF, LEF, netlist, Liberty and SPEF at each
-# corner, the constraints of each mode
+# corner, the constraints of each mode at each grade
 VIEWS_DIR := build/views
 VIEW_CORNERS := slow typ fast
-VIEW_ENV = $(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" TOP=$(TOP)
+VIEW_ENV = $(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" TOP=$(TOP) ROC_GRADE=135
 
 $(VIEWS_DIR)/roc_chip_%.lib: $(PNR_DIR)/9_finish.odb $(PNR_DIR)/9_finish_%.spef flow/views.tcl flow/timing.tcl
 	@mkdir -p $(@D)
@@ -234,6 +234,13 @@ $(VIEWS_DIR)/roc_chip_%.lib: $(PNR_DIR)/9_finish.odb $(PNR_DIR)/9_finish_%.spef 
 
 $(VIEWS_DIR)/roc_chip.lef $(VIEWS_DIR)/roc_chip.v $(foreach mode,func shift bist,$(VIEWS_DIR)/roc_chip_$(mode).sdc): $(VIEWS_DIR)/roc_chip_$(firstword $(VIEW_CORNERS)).lib
 	test -s $@
+
+$(foreach mode,func shift bist,$(VIEWS_DIR)/roc_chip_150_$(mode).sdc) &: $(PNR_DIR)/9_finish.odb $(PNR_DIR)/9_finish_slow.spef \
+	  flow/views.tcl flow/timing.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(VIEW_ENV) ROC_GRADE=150 VIEW_SDC_ONLY=1 CORNER=slow SPEF=$(PNR_DIR)/9_finish_slow.spef $(pnr_tool) -exit flow/views.tcl \
+	  > $(PNR_DIR)/views_150.log 2>&1 || { tail -20 $(PNR_DIR)/views_150.log; exit 1; }
+	grep -q 'create_clock .*-period 6.6670* ' $(VIEWS_DIR)/roc_chip_150_func.sdc
 
 $(VIEWS_DIR)/roc_chip_%.spef: $(PNR_DIR)/9_finish_%.spef
 	@mkdir -p $(@D)
@@ -247,7 +254,7 @@ $(VIEWS_DIR)/roc_chip.def: $(ROUTED_DEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(addprefix $(VIEWS_DIR)/roc_chip,.gds .def .lef .v _func.sdc _shift.sdc _bist.sdc) \
+views: $(addprefix $(VIEWS_DIR)/roc_chip,.gds .def .lef .v _func.sdc _shift.sdc _bist.sdc _150_func.sdc _150_shift.sdc _150_bist.sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/roc_chip_$(corner).lib $(VIEWS_DIR)/roc_chip_$(corner).spef)
 	ls $(VIEWS_DIR)
 

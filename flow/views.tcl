@@ -12,6 +12,16 @@ read_modes $report_modes
 read_spef $::env(SPEF)
 file mkdir $views_dir
 
+# The constraints of each mode at the session's grade, named with the grade
+# but for the mission's. The timing model does not depend on the grade.
+set grade_suffix [expr {$::env(ROC_GRADE) eq "135" ? "" : "_$::env(ROC_GRADE)"}]
+if {[info exists ::env(VIEW_SDC_ONLY)]} {
+  foreach mode $report_modes {
+    write_sdc -mode $mode [file join $views_dir roc_chip${grade_suffix}_$mode.sdc]
+  }
+  exit 0
+}
+
 set_mode func
 write_timing_model -scene func_$corner -library_name roc_chip_$corner -cell_name $::env(TOP) \
   [file join $views_dir roc_chip_$corner.lib]
@@ -21,6 +31,6 @@ if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
   write_abstract_lef -bloat_occupied_layers [file join $views_dir roc_chip.lef]
   write_verilog -remove_cells [concat $bondpad_master $io_fillers $fill_cells] [file join $views_dir roc_chip.v]
   foreach mode $report_modes {
-    write_sdc -mode $mode [file join $views_dir roc_chip_$mode.sdc]
+    write_sdc -mode $mode [file join $views_dir roc_chip${grade_suffix}_$mode.sdc]
   }
 }
