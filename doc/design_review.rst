@@ -378,6 +378,95 @@ the unused state code, and found them right. Its findings:
      - All stated in the texts; the run-start term is named ``R``.
      - ``make eco1-unit``
 
+Review of the speed grades and the synthesis by unit
+----------------------------------------------------
+
+The specification's Speed grades and Synthesis by unit were reviewed against
+the requirements by a reviewer who had no part in them and who read only the
+requirements and the specification, before the scripts were written. It
+recomputed the periods, the SRAM read budget, the input bound, the SPI
+timing, the frame lengths and slots, the throughput gain, the lane load, the
+reset length in cycles, the FIFO fill, the Gray pointer skew and the BIST
+cycle count, and found them right. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix
+     - test or run
+   * - The alignment window of ``c0 - 6`` to ``c0 + 6`` cycles was derived
+       at 135 MHz from frame bits within 40 ns (5.4 cycles). At 150 MHz
+       40 ns is 6.0 cycles, and with the ADC input delay range (4 ns), the
+       pointer crossing bound (6.0 ns) and a synchronizer that resolves a
+       cycle late, two lanes read their frame bits up to 9 cycles apart, so a
+       lane can miss the window. By the same terms 40 ns is not safe at
+       135 MHz either.
+     - serious
+     - The card keeps the frame bits within ``5T - 10`` ns: 27 ns at
+       135 MHz and 23 ns at 150 MHz (specification, Readout sequence;
+       integration notes, ADC inputs). No RTL change. Past the limit a lane
+       can also align one frame off without a timeout, which the documents
+       now say.
+     - ``make unit``: the alignment test at 23 ns and 6.667 ns, and at 27 ns
+       and 7.407 ns, with the crossing bound and a late synchronizer on the
+       latest lane, 20 restarts a seed; the largest passing skew was 23.3
+       and 27.0 ns, and 23.5 and 27.3 ns failed. ``make unit-negative``:
+       45 ns at 6.667 ns reports a timed-out lane.
+   * - The change level was planned on the 1.1 base, whose scripts the new
+       synthesis replaces, so the stage's query of one header gate a bit
+       and the unit comparison would refer to a base that is not built.
+     - serious
+     - The change is carried onto the release 1.3 base with the released
+       patches; the stage's queries find one or two header gates a bit, and
+       the unit comparison is of the 1.3 base and the patched RTL
+       (specification, Lane drop bits).
+     - eco1-4; ``make eco1-unit-compare``; sign-off equiv check of
+       ``roc_eco1``
+   * - The change's gates lengthen the header paths into the CRC, which
+       miss by 0.22 ns at 6.667 ns on release 1.2's layout, so the change
+       level might not serve the 150 MHz grade.
+     - moderate
+     - The level is signed off at both grades (``roc_eco1_150``). On the new
+       base the first placement of the run start's gates cost 0.38 ns on a
+       readout net and was moved to the running register.
+     - eco1-4: setup +0.213 ns at 6.667 ns; sign-off of ``roc_eco1_150``
+   * - The CRC miss runs from a lane into the frame assembler, across a unit
+       border that synthesis by unit does not optimise, so "closed by
+       synthesis at 6.667 ns" rested on no run.
+     - moderate
+     - The layout's repair works on the flat netlist across the borders. The
+       first layout of the new base closed every ``clk`` path.
+     - grade-2: worst ``clk`` endpoint +0.28 ns, then +0.21 ns
+   * - The output-port budget left out the setup uncertainty and the OCV of
+       the two pads, which leave about 0.54 ns, not 1.17 ns.
+     - minor
+     - Restated. The budget is spent by the register, the scan output mux
+       and the tree behind the divided clock's mux, of which a buffer stage
+       and a gate were taken out.
+     - grade-2: ``out_data`` from -0.037 to +0.213 ns
+   * - The input bound allowed 0.2 ns for the first stage's setup, but a scan
+       flop's setup is 0.34 ns.
+     - minor
+     - The timer takes the stage's setup off the bound itself, so the
+       0.2 ns is for its clock arrival alone; the text says so.
+     - sign-off slack check: ``rst_n`` +0.47 ns against 6.2 ns (grade-2)
+   * - The grade defaults to 135 MHz while the layout is closed at 150 MHz,
+       so CI could place a netlist that is not released.
+     - minor
+     - Synthesis and every layout stage always name the 150 MHz grade
+       (``BUILD_GRADE``); only sign-off and the reports take either.
+     - ``make check``: placement and its equivalence at the build grade
+   * - The figures of the SRAM clock to data out (5.31 and 5.32 ns) and of
+       the 135 MHz read budget (1.28 and 1.29 ns) differed between sections,
+       and "every other endpoint at least 0.4 ns" left out the clock gate
+       enables at +0.13 ns.
+     - minor
+     - Both figures stated with their source; the enables named.
+     - grade-1
+
 Open weaknesses
 ---------------
 
@@ -437,17 +526,22 @@ Open weaknesses
      - sign-off mutants check in signoff-7: 28 of 30 and 19 of 20 caught;
        the other two survivors are release 1.0's (receiver B's reset bypass,
        receiver A's write-pointer synchronizer)
-   * - Release 1.2: the sign-off equiv check of the change level leaves 79
-       registers undecided, the fit multiplier products of lanes A, C and D.
-       Synthesis of the patched RTL draws the lanes' multipliers anew though
-       the change touches no lane, and the check's prover stops at a fixed
-       conflict limit that its patience setting does not raise.
+   * - Release 1.2: the sign-off equiv check of the change level left 79
+       registers undecided, the fit multiplier products of lanes A, C and D,
+       because flat synthesis of the patched RTL drew the lanes'
+       multipliers anew. Closed in release 1.3: with the units built apart
+       the lanes keep their cells and the check passes.
+     - closed
+     - Synthesis by unit (specification).
+     - eco1-4: sign-off equiv check of ``roc_eco1``, 6 of 6 items
+   * - Release 1.3: a lane whose frame bit lies past the card's skew limit
+       can align one frame off and stay in the sort, with no timeout
+       reported.
      - minor
-     - The change's netlist keeps the base's multipliers, which the base's
-       own equiv and rtl checks prove. The equivalence checker proves the
-       change's routed netlist equal to the patched RTL. The row stands in
-       signoff/pending as a fault of the command (run eco1-2).
-     - ``make eco1-equiv``; sign-off rtl check of ``roc_eco1``
+     - No RTL change for the grade. The card's limit is stated for each
+       grade, and a wrong alignment shows as sample times one frame apart
+       between lanes.
+     - alignment unit test, sweeps past the limit
    * - Release 1.2: the four lane drop flags are outside the scan chains.
      - minor
      - They hold 0 through every scan load, so no scan pattern sees an

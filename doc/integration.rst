@@ -19,14 +19,48 @@ them is missing or did not pass.
 Levels and views
 ----------------
 
-Release 1.2 has two levels on one set of base layers. The base, ``roc``,
-carries release 1.1's function with spare-cell groups over the core. The
-change level, ``roc_eco1``, is the base with the first change request wired on
-those spares in metal and vias only: the frame header's bits [19:16] report
-which lanes dropped hits (interface description, Lane drop bits). Both levels
-have the same outline, pins, pin order, base layers and supply grid, so the
-package, the bond plan and the board are common. A die is one or the other
-by its metal masks.
+Release 1.3 has two layouts on one set of base layers, and each is signed off
+at two speed grades. The base, ``roc``, carries release 1.1's function with
+spare-cell groups over the core. The change level, ``roc_eco1``, is the base
+with the first change request wired on those spares in metal and vias only:
+the frame header's bits [19:16] report which lanes dropped hits (interface
+description, Lane drop bits). Both have the same outline, pins, pin order,
+base layers and supply grid, so the package, the bond plan and the board are
+common. A die is one or the other by its metal masks.
+
+Both layouts are built and closed at 150 MHz (6.667 ns) and serve the
+mission's grade, 135 MHz (7.407 ns), as well. A die is sold at one grade, and
+the card runs ``clk`` at that grade's frequency. The ADC clocks, SPI and scan
+shift are the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layout
+     - ``clk`` in func and bist
+     - sign-off configuration
+   * - ``roc``
+     - base
+     - 7.407 ns
+     - signoff/roc.toml
+   * - ``roc_150``
+     - base
+     - 6.667 ns
+     - signoff/roc_150.toml
+   * - ``roc_eco1``
+     - change
+     - 7.407 ns
+     - signoff/roc_eco1.toml
+   * - ``roc_eco1_150``
+     - change
+     - 6.667 ns
+     - signoff/roc_eco1_150.toml
+
+The constraints are the same files at both grades. ``constraints/roc_func.sdc``,
+``roc_shift.sdc`` and ``roc_bist.sdc`` take the core period from
+``constraints/roc_grade.sdc`` by the grade that the environment variable
+``ROC_GRADE`` names (135 or 150), and 135 MHz when it names none.
 
 .. list-table::
    :header-rows: 1
@@ -34,16 +68,28 @@ by its metal masks.
    * - view
      - base (``roc``)
      - change (``roc_eco1``)
-   * - GDS, DEF, netlist, SPEF, Liberty, SDC, LEF
+   * - GDS, DEF, netlist, SPEF, Liberty, LEF
      - build/views/
      - build/eco1/views/
-   * - sign-off configuration
-     - signoff/roc.toml
-     - signoff/roc_eco1.toml
+   * - SDC of each mode at 135 MHz
+     - build/views/roc_chip_MODE.sdc
+     - build/eco1/views/roc_chip_MODE.sdc
+   * - SDC of each mode at 150 MHz
+     - build/views/roc_chip_150_MODE.sdc
+     - build/eco1/views/roc_chip_150_MODE.sdc
+   * - timing reports of each mode and corner, 135 MHz
+     - build/timing/roc_135/, excerpts in runs/timing/roc/
+     - build/timing/roc_eco1_135/, excerpts in runs/timing/roc_eco1/
+   * - timing reports of each mode and corner, 150 MHz
+     - build/timing/roc_150/, excerpts in runs/timing/roc_150/
+     - build/timing/roc_eco1_150/, excerpts in runs/timing/roc_eco1_150/
    * - RTL and testbench
      - rtl/, tb/
      - rtl/ and tb/ with the patches of eco/, written by make into
        build/eco1/src/
+
+The Liberty view of each corner holds the chip's arcs, which do not depend
+on the period, so one view serves both grades with the grade's SDC.
 
 A receiver written for the base reads the change level's frames unchanged if
 it ignores header bits [19:16]. One that uses them reads bit ``16 + l`` as
@@ -99,7 +145,7 @@ Clocks
    * - ``clk``
      - west
      - in
-     - 135 MHz, 25 MHz in scan shift
+     - 135 MHz or 150 MHz by grade, 25 MHz in scan shift
      - core clock
    * - ``adc_a_clk`` to ``adc_d_clk``
      - south (a, b), north (c, d)
@@ -110,7 +156,7 @@ Clocks
    * - ``out_clk``
      - east
      - out
-     - 67.5 MHz, half of ``clk``
+     - 67.5 MHz or 75 MHz, half of ``clk``
      - forwarded with the output port
 
 The inputs are timed with a 1.0 ns transition at their pins and the outputs
@@ -151,9 +197,11 @@ a hold slack lets the earliest arrival fall below 1.0 ns.
 
 Each receiver writes its words into a FIFO that the core reads on ``clk``,
 so the phase of an ADC clock against ``clk`` is free. The card must keep the
-frame bits of the four ADCs within 40 ns of each other at the pins, because
-the lanes take their common sample time from the frame bits (the
-specification, Sample time and lanes).
+frame bits of the four ADCs within 27 ns of each other at the pins at
+135 MHz, and within 23 ns at 150 MHz, because the lanes take their common
+sample time from the frame bits (the specification, Readout sequence).
+Release 1.2's notes gave 40 ns, which holds only while the four FIFO
+pointer crossings take the same time.
 
 Output port
 ~~~~~~~~~~~
@@ -161,7 +209,7 @@ Output port
 ``out_clk`` is the divided core clock, inverted and forwarded from the same
 pad ring edge as the data. ``out_data[11:0]`` and ``out_valid`` change at the
 falling edge of ``out_clk`` and are sampled by the receiving FPGA at the next
-rising edge, half a period (7.407 ns) later. The FPGA's input registers need
+rising edge, half a period (7.407 ns, or 6.667 ns at 150 MHz) later. The FPGA's input registers need
 5.5 ns of setup and -1.0 ns of hold at its pins, with 10 pF on each output.
 These are the output constraints of the functional mode, taken against
 ``out_clk`` at the chip's own pad, so the board traces of clock and data must
@@ -196,7 +244,7 @@ The SPI slave works in mode 0 at up to 10 MHz. ``spi_sclk``, ``spi_cs_n`` and
 ``spi_mosi`` enter through one two-stage synchronizer in the ``clk`` domain,
 and the slave detects each SCLK edge from the synchronized levels, which gives
 13.5 samples per SCLK period at 10 MHz. SCLK must stay high and low for at
-least two core periods (14.8 ns) each, so that the synchronizer takes each
+least two core periods (14.8 ns, or 13.3 ns at 150 MHz) each, so that the synchronizer takes each
 level at least once. Because ``spi_mosi`` passes the
 same synchronizer as ``spi_sclk``, it must be stable from one core period
 before to one core period after each rising SCLK edge, which mode 0 gives
@@ -207,7 +255,8 @@ SCLK edge has reached the synchronizer. The constraints bound the path from
 the pins to the synchronizer to 7.0 ns and the path from the ``spi_miso``
 register to its pin to 10.0 ns, both without the clock insertion delay, which
 is nearly the same at both registers. ``spi_miso`` is therefore valid at most
-7.0 + 3 x 7.407 + 10.0 = 39.2 ns after the falling SCLK edge. At 10 MHz this leaves 10.8 ns of the 50 ns low
+7.0 + 3 x 7.407 + 10.0 = 39.2 ns after the falling SCLK edge, or 6.2 + 3 x 6.667 + 10.0 = 36.2 ns at
+150 MHz, where the bound is 6.2 ns. At 10 MHz this leaves at least 10.8 ns of the 50 ns low
 phase to the board and to the master's input setup. ``spi_miso`` is low while
 ``spi_cs_n`` is high. ``spi_cs_n`` must stay high for at least two SCLK
 periods between frames.
@@ -226,7 +275,7 @@ Resets
      - minimum length
      - release
    * - ``rst_n`` low
-     - 100 ns (13 core periods, 8 ADC periods), with ``clk`` running
+     - 100 ns (13 core periods, 15 at 150 MHz, 8 ADC periods), with ``clk`` running
      - two-stage synchronizer in the ``clk`` domain, in each ADC clock
        domain for the receivers' write sides and in the ``clk`` domain again
        for their read sides

@@ -89,10 +89,17 @@ Readout sequence
    the sort. The first frame bit that it reads after the warm-up gets sample
    time ``S``. Call the cycle in which it is read ``c0``.
 3. Alignment. Every other enabled lane gives time ``S`` to the frame bit that
-   it reads from ``c0 - 6`` to ``c0 + 6`` inclusive. Frame bits come every 13.5
-   cycles and the card keeps the four ADCs' frame bits within 40 ns (5.4
-   cycles), so exactly one qualifies. A lane that reads none in that window
-   leaves the sort and reports it as timed out.
+   it reads from ``c0 - 6`` to ``c0 + 6`` inclusive. A lane that reads none in
+   that window leaves the sort and reports it as timed out. Frame bits come
+   every 13.5 cycles (15 at 150 MHz). Two lanes read their frame bits up to
+   ``floor(D / T) + 2`` cycles apart, where ``T`` is the core period and
+   ``D`` the skew of the frame bits at the pins plus 4 ns (the ADC input
+   delay range) and 6.0 ns (the bound on the FIFO pointer crossing), the 2
+   for the cycle grid and a synchronizer that resolves a cycle late. The
+   card therefore keeps the four ADCs' frame bits within ``5T - 10`` ns of
+   each other: 27 ns at 135 MHz and 23 ns at 150 MHz. A lane whose frame bit
+   falls further out can also take the neighbouring frame bit and stay in
+   the sort one frame off, with no timeout reported.
 4. Run. Each later frame bit read by a lane adds one to its sample time.
 5. Timeout. An enabled lane whose FIFO delivers no frame bit for 32 core
    cycles, counted from the readout enable, leaves the sort until readout is

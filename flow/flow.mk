@@ -136,7 +136,7 @@ check-route: $(foreach corner,slow fast,$(PNR_DIR)/9_finish_$(corner).spef)
 
 # worst paths of every mode at the slow and fast corners, from the routed database, one corner a
 # session
-TIMING_DIR := build/timing
+TIMING_DIR ?= build/timing/roc_$(GRADE)
 TIMING_CORNERS := slow fast
 TIMING_MODES := $(shell echo 'source flow/settings.tcl; puts $$report_modes' | tclsh)
 TIMING_REPORTS := $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/$(mode)_$(corner).rpt))
@@ -144,7 +144,7 @@ TIMING_REPORTS := $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MOD
 $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/$(mode)_%.rpt): $(PNR_DIR)/9_finish_%.spef $(PNR_DIR)/9_finish.odb \
 	  flow/timing_paths.tcl $(PNR_COMMON) flow/timing.tcl $(SDC_FILES)
 	@mkdir -p $(TIMING_DIR)
-	$(PNR_ENV) CORNER=$* SPEF=$< TIMING_OUT=$(TIMING_DIR) $(pnr_tool) -exit flow/timing_paths.tcl \
+	$(PNR_ENV) ROC_GRADE=$(GRADE) CORNER=$* SPEF=$< TIMING_OUT=$(TIMING_DIR) $(pnr_tool) -exit flow/timing_paths.tcl \
 	  > $(TIMING_DIR)/$*.log 2>&1 || { tail -20 $(TIMING_DIR)/$*.log; exit 1; }
 
 timing-reports: $(TIMING_REPORTS)

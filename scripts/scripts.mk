@@ -236,7 +236,22 @@ pad-list-negative:
 
 # Excerpts of the timing reports for the run records; RUN names the run (make timing-excerpts
 # RUN=signoff-3).
-TIMING_EXCERPTS := runs/timing
+TIMING_EXCERPTS ?= runs/timing/roc
+
+# Every level at both grades. The change level's database is read where it stands, so -o keeps
+# make from building the base's stages in its folder.
+ECO1_TIMING_INPUTS := $(addprefix build/eco1/pnr/,9_finish.odb roc_routed.def 9_finish.spef 9_finish_slow.spef 9_finish_fast.spef)
+
+timing-excerpts-all: route eco1-route $(foreach corner,slow fast,build/pnr/9_finish_$(corner).spef build/eco1/pnr/9_finish_$(corner).spef)
+	@test -n "$(RUN)" || { echo "RUN names the run of these reports, for example RUN=signoff-3"; exit 1; }
+	rm -f runs/timing/*.txt
+	for grade in 135 150; do \
+	  suffix=$$( [ $$grade = 135 ] || echo _$$grade ); \
+	  $(MAKE) --no-print-directory timing-excerpts RUN=$(RUN) GRADE=$$grade TIMING_DIR=build/timing/roc_$$grade \
+	    TIMING_EXCERPTS=runs/timing/roc$$suffix || exit 1; \
+	  $(MAKE) --no-print-directory timing-excerpts RUN=$(RUN) GRADE=$$grade TIMING_DIR=build/timing/roc_eco1_$$grade \
+	    TIMING_EXCERPTS=runs/timing/roc_eco1$$suffix PNR_DIR=build/eco1/pnr $(addprefix -o ,$(ECO1_TIMING_INPUTS)) || exit 1; \
+	done
 
 timing-excerpts: timing-reports
 	@test -n "$(RUN)" || { echo "RUN names the run of these reports, for example RUN=signoff-3"; exit 1; }
@@ -279,7 +294,7 @@ integration-figures-negative: $(TIMING_REPORTS)
 	  > $(OWN_BAD)/figures.log 2>&1 || status=$$?; \
 	grep -m1 'no passing idle-power result' $(OWN_BAD)/figures.log && test $$status -ne 0
 
-.PHONY: pad-list pad-list-negative timing-excerpts timing-excerpts-negative integration-figures \
+.PHONY: pad-list pad-list-negative timing-excerpts timing-excerpts-all timing-excerpts-negative integration-figures \
 	integration-figures-negative
 
 # Hold multiplexers of the synthesized netlist, by unit and by enable. The count stops on a

@@ -1,6 +1,6 @@
 UNIT_DIR := build/unit
 UNIT_THREADS ?= 4
-UNIT_TESTS := latency merge_order
+UNIT_TESTS := latency merge_order align
 UNIT_CASES := tests/cases/unit
 
 # kit models, compiled from the PDK in place
@@ -30,6 +30,11 @@ $(UNIT_DIR)/latency/Vlatency_tb: tests/latency_tb.sv $(RTL_FILES)
 	$(UNIT_VERILATOR) --top-module latency_tb -Mdir $(@D) $(RTL_FILES) $(UNIT_MODELS) tests/latency_tb.sv \
 	  > $(@D)/build.log 2>&1 || { grep -E '%Error' $(@D)/build.log | head -20; exit 1; }
 
+$(UNIT_DIR)/align/Valign_tb: tests/align_tb.sv $(RTL_FILES)
+	@mkdir -p $(@D)
+	$(UNIT_VERILATOR) --top-module align_tb -Mdir $(@D) $(RTL_FILES) $(UNIT_MODELS) tests/align_tb.sv \
+	  > $(@D)/build.log 2>&1 || { grep -E '%Error' $(@D)/build.log | head -20; exit 1; }
+
 $(UNIT_DIR)/merge_order/Vmerge_order_tb: tests/merge_order_tb.sv rtl/roc_pkg.sv rtl/roc_merge_node.sv rtl/roc_merge.sv
 	@mkdir -p $(@D)
 	$(UNIT_VERILATOR) --top-module merge_order_tb -Mdir $(@D) rtl/roc_pkg.sv rtl/roc_merge_node.sv \
@@ -51,26 +56,35 @@ last=$$(grep -v '^- ' $(UNIT_DIR)/$(1)/$(3).log | tail -1); \
 if [ $$status -eq 0 ] && [ "$$last" = "TEST PASS" ]; then verdict=PASS; else verdict=FAIL; fi;
 endef
 
+# A run is test|arguments|log. The alignment runs take each grade at its skew limit of
+# 5T - 10 ns, with the pointer crossing bound and a late synchronizer added on the latest lane.
+UNIT_RUNS := 'latency||run' 'merge_order||run' \
+	$(foreach s,1 2 3,'align|+period_ns=6.667 +skew_ns=23 +crossing_ns=6 +late_sync=1 +seed=$(s)|run_150_$(s)') \
+	$(foreach s,1 2 3,'align|+period_ns=7.407 +skew_ns=27 +crossing_ns=6 +late_sync=1 +seed=$(s)|run_135_$(s)')
+
 unit: unit-cases-check unit-build
 	@failed=0; \
-	for test in $(UNIT_TESTS); do \
-	  $(call unit_run,$${test},,run) \
+	for item in $(UNIT_RUNS); do \
+	  test=$${item%%|*}; rest=$${item#*|}; args=$${rest%%|*}; log=$${rest#*|}; \
+	  $(call unit_run,$${test},$${args},$${log}) \
 	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
-	  printf '%-4s %-12s %6.2f s\n' $$verdict $$test $$seconds; \
-	  grep -E '^(FIGURE|ERROR)' $(UNIT_DIR)/$$test/run.log | head -8 || true; \
+	  printf '%-4s %-12s %-62s %6.2f s\n' $$verdict $$test "$$args" $$seconds; \
+	  grep -E '^(FIGURE|ERROR)' $(UNIT_DIR)/$$test/$$log.log | head -8 || true; \
 	done; \
 	test $$failed -eq 0
 
 # Each bad input must make its test fail with the given message: a latency bound of 20
-# cycles, and a model lane whose watermark is not delayed by its write-to-head latency.
+# cycles, a model lane whose watermark is not delayed by its write-to-head latency, and a
+# frame-bit skew at 150 MHz that puts a lane's frame bit past the alignment window.
 unit-negative: unit-build
 	@failed=0; \
-	for item in 'latency|+bound=20|latency .* above 20' 'merge_order|+early_lane=1|out of order'; do \
+	for item in 'latency|+bound=20|latency .* above 20' 'merge_order|+early_lane=1|out of order' \
+	    'align|+period_ns=6.667 +skew_ns=45 +seed=1|lane .* timed out'; do \
 	  test=$${item%%|*}; rest=$${item#*|}; args=$${rest%%|*}; pattern=$${rest#*|}; \
 	  $(call unit_run,$${test},$${args},negative) \
 	  if [ $$verdict = FAIL ] && grep -qE "^ERROR .*$$pattern" $(UNIT_DIR)/$$test/negative.log; then \
 	    result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-4s %-12s %-14s %6.2f s\n' $$result $$test "$$args" $$seconds; \
+	  printf '%-4s %-12s %-32s %6.2f s\n' $$result $$test "$$args" $$seconds; \
 	  grep -E '^ERROR' $(UNIT_DIR)/$$test/negative.log | head -3 || true; \
 	done; \
 	test $$failed -eq 0
