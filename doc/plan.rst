@@ -1174,7 +1174,9 @@ Gates
      * - term
        - gates
      * - header state ``H``
-       - AND of ``state[0]`` and an inverter on ``state[1]``
+       - an inverter on the base's NAND2B of ``state[0]`` and ``state[1]``
+         (not-header) where its output has room under the fanout limit, else
+         AND of ``state[0]`` and an inverter on ``state[1]``
      * - not written ``N``
        - NAND of ``H`` and the D input of ``state[1]``
      * - run start ``R``
@@ -1197,8 +1199,11 @@ Gates
   in the header state and the hit bit elsewhere. The AND-OR-invert leaves the
   header mask to the NOR that it feeds, whose header input passes one more
   AND with the flag's NAND, so that the mask lifts while the flag is written.
-  In all: 4 flip-flops, 12 AND, 5 NAND, 8 NOR and 1 OR gate and 2 inverters,
-  from the groups nearest the gates that they connect to. The run start's two gates sit at
+  On the base of release 1.3, whose ``state[1]`` output already drives the
+  8 loads that the fanout limit allows, ``H`` is the inverted not-header. In
+  all: 4 flip-flops, 11 AND, 5 NAND, 8 NOR and 1 OR gate and 2 inverters,
+  from the groups nearest the gates that they connect to. The stage stops
+  if a net that it loads would pass the fanout limit. The run start's two gates sit at
   ``running_q``, because its D input is a short net of the readout unit. The
   header-bit paths lengthen by one gate and the wire to its group, on the
   CRC path of the header; the ECO's timing reports give their slack.

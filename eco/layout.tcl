@@ -139,6 +139,9 @@ proc rewire {iterm net} {
   }
   $iterm connect $net
   lappend ::touched $net
+  if {[llength [loads $net]] > $::fanout_limit} {
+    error "[$net getName] would drive [llength [loads $net]] loads, over the fanout limit of $::fanout_limit"
+  }
 }
 
 # Wire a spare: inputs from the tie onto the given nets, the output onto a new
@@ -209,8 +212,26 @@ set anchor [list [expr {$sum_x / [llength $header_gates]}] [expr {$sum_y / [llen
 puts $report [format "header gates centered at (%.1f %.1f) um" {*}$anchor]
 
 # header state, header written, run start and clear
-set state_1_low [wire_spare inv $anchor [list A [pin_net $state_1 Q]] eco1_state_1_n]
-set header_state [wire_spare and2 $anchor [list A [pin_net $state_0 Q] B $state_1_low] eco1_header_state]
+# Header state. Where the base already forms not-header in a NAND2B of
+# state[0] and state[1] (state[1] on A_N) whose output has room, one inverter
+# on it gives the header state, and the state registers' outputs, which may
+# be at the fanout limit, take no load.
+set not_header {}
+foreach iterm [loads [pin_net $state_1 Q]] {
+  set gate [$iterm getInst]
+  if {[regexp {^sg13g2_nand2b_} [[$gate getMaster] getName]] && [[$iterm getMTerm] getName] eq "A_N" &&
+      [pin_net $gate B] eq [pin_net $state_0 Q] && [llength [loads [pin_net $gate Y]]] < $fanout_limit} {
+    set not_header [pin_net $gate Y]
+    break
+  }
+}
+if {$not_header ne ""} {
+  set header_state [wire_spare inv $anchor [list A $not_header] eco1_header_state]
+  puts $report "header state: the inverse of [$not_header getName]"
+} else {
+  set state_1_low [wire_spare inv $anchor [list A [pin_net $state_1 Q]] eco1_state_1_n]
+  set header_state [wire_spare and2 $anchor [list A [pin_net $state_0 Q] B $state_1_low] eco1_header_state]
+}
 set not_written [wire_spare nand2 $anchor [list A $header_state B [pin_net $state_1 D]] eco1_header_not_written]
 # The run start gates sit at the running register, whose input net is a short
 # one of the readout unit's; a load far out on it would slow that unit's paths.
