@@ -281,10 +281,56 @@ before the clock tree use ideal clocks.
      - 0
      - 0 markers
      - base SIGNOFF PASS; change FAIL on equiv only
+   * - grade-1
+     - 26f6bcd
+     - release 1.2's layout timed at 6.667 ns
+     - -0.367 (6.2 ns input bound)
+     - -2.64
+     - +0.062
+     - 0
+     - 0 markers
+     - 1,229,160
+   * - grade-2
+     - 09567ec
+     - new base to routing at 6.667 ns, three runs
+     - -0.037, +0.016, +0.213
+     - 0.00
+     - +0.048
+     - 0
+     - 0 markers
+     - 56.5% utilization
+   * - eco1-4
+     - 1ead214
+     - change level on the new base, five attempts
+     - +0.213 (150 MHz)
+     - 0.00
+     - +0.048
+     - 0
+     - 0 markers
+     - 31 spares, equiv passes
+   * - fill-1
+     - 87883e9
+     - GDS repeatability, the change's fill
+     -
+     -
+     -
+     -
+     -
+     - top-metal fill 53,649 squares kept
+   * - signoff-11
+     - 26f6bcd
+     - full sign-off of the four levels
+     - +0.634 (135), +0.230 (150)
+     - 0.00
+     - +0.045
+     - 0
+     - 0 markers
+     - 1,237,232; roc and roc_150 PASS, change levels electrical only
 
-runs/timing/ holds excerpts of the timing reports of the signoff-7 layout
-(``make timing-excerpts RUN=signoff-7``), from the hand-off extraction, which
-equals sign-off's. runs/routed.png is made by ``make routed-picture`` from
-the routed base layout of signoff-9. release-1.1.rst compares release 1.1 with
-release 1.0, figure by figure, each with its run, and release-1.2.rst
-release 1.2's two levels with release 1.1.
+runs/timing/ holds excerpts of the timing reports of every level at both
+grades (``make timing-excerpts-all RUN=NAME``; the run is named in each
+file), from the hand-off extraction, which equals sign-off's. runs/routed.png is made by ``make routed-picture`` from
+the routed base layout of grade-2. release-1.1.rst compares release 1.1 with
+release 1.0, figure by figure, each with its run, release-1.2.rst
+release 1.2's two levels with release 1.1, and release-1.3.rst release 1.3's
+four levels with release 1.2.

@@ -33,9 +33,17 @@ while the flag is written.
    * - 4
      - the NOR's mask lifted as well: 32 spares (4 flip-flops, 12 AND,
        5 NAND, 8 NOR, 1 OR, 2 inverters), 68 nets touched, 0 router and
-       antenna violations
+       antenna violations; signed off in signoff-11 with 29 checks passed
+       and electrical failed: ``state[1]`` drove 9 loads, over the fanout
+       limit of 8, since the base already gave it 8
+   * - 5
+     - the header state taken as the inverse of the base's NAND2B of
+       ``state[0]`` and ``state[1]``, which already forms not-header;
+       31 spares (11 AND), 66 nets; the stage now stops on any net that it
+       would take past the limit. ``--only equiv,electrical,slack,frozen``
+       at both grades: all pass (setup +0.634 and +0.230 ns)
 
-On attempt 4 the sign-off equiv check of ``roc_eco1`` passes, where
+From attempt 4 on the sign-off equiv check of ``roc_eco1`` passes, where
 release 1.2's left 79 multiplier registers undecided (eco1-2):
 
 .. code-block:: text

@@ -6,19 +6,39 @@ roc,bench_idle_end_ns,817294
 roc,bench_idle_start_ns,797294
 roc,bench_load_end_ns,779098
 roc,bench_load_start_ns,638598
-roc,cell_area_um2,1.22916e+06
+roc,cell_area_um2,1.23723e+06
 roc,core_area_um2,3.22163e+06
 roc,die_area_um2,6.37563e+06
-roc,excepted_endpoints,800
+roc,excepted_endpoints,992
 roc,exceptions,13
-roc,hold_slack_ns,0.062343
+roc,hold_slack_ns,0.04531
 roc,max_delays_ns,23
 roc,period_ns,7.407
-roc,power_mw,63.9903
-roc,setup_slack_ns,0.435096
-roc,synth_cells,48652
-roc,timed_endpoints,116642
-roc,wire_length_um,4.01579e+06
+roc,power_mw,63.368
+roc,setup_slack_ns,0.634429
+roc,synth_cells,49646
+roc,timed_endpoints,116687
+roc,wire_length_um,3.98209e+06
+roc_150,bench_bist_cycles,5119
+roc_150,bench_cycles_per_hit,8
+roc_150,bench_frame_cycles_per_hit,8.033
+roc_150,bench_idle_end_ns,817249
+roc_150,bench_idle_start_ns,797249
+roc_150,bench_load_end_ns,779083
+roc_150,bench_load_start_ns,638583
+roc_150,cell_area_um2,1.23723e+06
+roc_150,core_area_um2,3.22163e+06
+roc_150,die_area_um2,6.37563e+06
+roc_150,excepted_endpoints,992
+roc_150,exceptions,13
+roc_150,hold_slack_ns,0.04531
+roc_150,max_delays_ns,22.2
+roc_150,period_ns,6.667
+roc_150,power_mw,68.9696
+roc_150,setup_slack_ns,0.229606
+roc_150,synth_cells,49646
+roc_150,timed_endpoints,116687
+roc_150,wire_length_um,3.98209e+06
 roc_eco1,bench_bist_cycles,5120
 roc_eco1,bench_cycles_per_hit,8
 roc_eco1,bench_frame_cycles_per_hit,8.033
@@ -26,16 +46,36 @@ roc_eco1,bench_idle_end_ns,817294
 roc_eco1,bench_idle_start_ns,797294
 roc_eco1,bench_load_end_ns,779098
 roc_eco1,bench_load_start_ns,638598
-roc_eco1,cell_area_um2,1.22916e+06
+roc_eco1,cell_area_um2,1.23723e+06
 roc_eco1,core_area_um2,3.22163e+06
 roc_eco1,die_area_um2,6.37563e+06
-roc_eco1,excepted_endpoints,800
+roc_eco1,excepted_endpoints,992
 roc_eco1,exceptions,13
-roc_eco1,hold_slack_ns,0.062343
+roc_eco1,hold_slack_ns,0.045165
 roc_eco1,max_delays_ns,23
 roc_eco1,period_ns,7.407
-roc_eco1,power_mw,64.0232
-roc_eco1,setup_slack_ns,0.389385
-roc_eco1,synth_cells,48647
-roc_eco1,timed_endpoints,116666
-roc_eco1,wire_length_um,4.02126e+06
+roc_eco1,power_mw,63.3978
+roc_eco1,setup_slack_ns,0.634184
+roc_eco1,synth_cells,49674
+roc_eco1,timed_endpoints,116711
+roc_eco1,wire_length_um,3.98887e+06
+roc_eco1_150,bench_bist_cycles,5119
+roc_eco1_150,bench_cycles_per_hit,8
+roc_eco1_150,bench_frame_cycles_per_hit,8.033
+roc_eco1_150,bench_idle_end_ns,817249
+roc_eco1_150,bench_idle_start_ns,797249
+roc_eco1_150,bench_load_end_ns,779083
+roc_eco1_150,bench_load_start_ns,638583
+roc_eco1_150,cell_area_um2,1.23723e+06
+roc_eco1_150,core_area_um2,3.22163e+06
+roc_eco1_150,die_area_um2,6.37563e+06
+roc_eco1_150,excepted_endpoints,992
+roc_eco1_150,exceptions,13
+roc_eco1_150,hold_slack_ns,0.045165
+roc_eco1_150,max_delays_ns,22.2
+roc_eco1_150,period_ns,6.667
+roc_eco1_150,power_mw,69.0027
+roc_eco1_150,setup_slack_ns,0.207591
+roc_eco1_150,synth_cells,49674
+roc_eco1_150,timed_endpoints,116711
+roc_eco1_150,wire_length_um,3.98887e+06
