@@ -41,13 +41,14 @@ CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/s
 # Content-hash stamps. A stage depends on $(call stamp,NAME) in place of its input files, and
 # $(eval $(call stamp_rule,NAME,FILES,SETTINGS)) writes build/NAME/inputs.sha256 on every make
 # call but replaces it only when the content of FILES or the SETTINGS text has changed, so the
-# stage reruns on a change of content and not on a new date. NAME may hold a slash.
+# stage reruns on a change of content and not on a new date. NAME may hold a slash. Each make
+# writes its own temporary file, so that makes side by side do not take each other's.
 stamp = build/$(1)/inputs.sha256
 define stamp_rule
 $(call stamp,$(1)): FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); printf '%s\n' $(foreach s,$(3),'$(s)'); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { sha256sum $(2); printf '%s\n' $(foreach s,$(3),'$(s)'); } > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 $(CORNER_LIB): signoff/corner_lib.py
