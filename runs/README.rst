@@ -326,10 +326,21 @@ before the clock tree use ideal clocks.
      - 0
      - 0 markers
      - 1,237,232; roc and roc_150 PASS, change levels electrical only
+   * - signoff-12
+     - 90de1e5
+     - release run of the four levels, release bars, own checks
+     - +0.634 (135), +0.230 (150)
+     - 0.00
+     - +0.045
+     - 0
+     - 0 markers
+     - 1,237,232; SIGNOFF PASS on all four levels
 
 runs/timing/ holds excerpts of the timing reports of every level at both
 grades (``make timing-excerpts-all RUN=NAME``; the run is named in each
-file), from the hand-off extraction, which equals sign-off's. runs/routed.png is made by ``make routed-picture`` from
+file), from the hand-off extraction, which equals sign-off's; those of
+signoff-12 were written from the working build, whose routed DEFs and
+extraction equal the release run's. runs/routed.png is made by ``make routed-picture`` from
 the routed base layout of grade-2. release-1.1.rst compares release 1.1 with
 release 1.0, figure by figure, each with its run, release-1.2.rst
 release 1.2's two levels with release 1.1, and release-1.3.rst release 1.3's
