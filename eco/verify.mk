@@ -21,7 +21,8 @@ endef
 define eco1_unit_run
 status=0; \
 timeout $(ECO1_UNIT_SECONDS) $(1)/Vlane_drop_tb > $(1)/run.log 2>&1 || status=$$?; \
-last=$$(grep -v '^- ' $(1)/run.log | tail -1); \
+if [ $$status -eq 124 ]; then echo "ERROR time-out: stopped after $(ECO1_UNIT_SECONDS) s" >> $(1)/run.log; fi; \
+last=$$(grep -v '^- ' $(1)/run.log | tail -1 || true); \
 if [ $$status -eq 0 ] && [ "$$last" = "TEST PASS" ]; then verdict=PASS; else verdict=FAIL; fi;
 endef
 

@@ -44,15 +44,18 @@ $(UNIT_DIR)/merge_order/Vmerge_order_tb: tests/merge_order_tb.sv rtl/roc_pkg.sv 
 unit-build: $(foreach t,$(UNIT_TESTS),$(UNIT_DIR)/$(t)/V$(t)_tb)
 
 # A run passes only with exit status 0 and TEST PASS as its last line. The time-out stops
-# a hung run, which then fails.
-UNIT_SECONDS := 20
+# a hung run, which then fails and says so. It guards against a hang, not a slow host: the
+# longest run takes 15 s on an idle host and over 20 s beside the bench's compiles, so it
+# is set well above that.
+UNIT_SECONDS ?= 180
 
 define unit_run
 start=$$(date +%s.%N); \
 status=0; \
 timeout $(UNIT_SECONDS) $(UNIT_DIR)/$(1)/V$(1)_tb $(2) > $(UNIT_DIR)/$(1)/$(3).log 2>&1 || status=$$?; \
 seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-last=$$(grep -v '^- ' $(UNIT_DIR)/$(1)/$(3).log | tail -1); \
+if [ $$status -eq 124 ]; then echo "ERROR time-out: stopped after $(UNIT_SECONDS) s" >> $(UNIT_DIR)/$(1)/$(3).log; fi; \
+last=$$(grep -v '^- ' $(UNIT_DIR)/$(1)/$(3).log | tail -1 || true); \
 if [ $$status -eq 0 ] && [ "$$last" = "TEST PASS" ]; then verdict=PASS; else verdict=FAIL; fi;
 endef
 
