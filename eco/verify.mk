@@ -56,17 +56,17 @@ eco1-unit-negative: eco1-src
 ECO1_BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
 ECO1_BENCH_INCS = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["inc"]))')
 
-$(ECO1_BENCH_DIR)/patched/obj/Vroc_tb: $(ECO1_SRC)/patched
+$(ECO1_BENCH_DIR)/patched/obj/Vroc_tb: $(ECO1_SRC)/patched tests/bench_build.mk
 	@mkdir -p $(ECO1_BENCH_DIR)/patched
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  -j $(BENCH_THREADS) --top-module roc_tb $(addprefix -I,$(ECO1_BENCH_INCS)) \
+	  -j $(BENCH_THREADS) $(BENCH_BUILD_FLAGS) --top-module roc_tb $(addprefix -I,$(ECO1_BENCH_INCS)) \
 	  -Mdir $(@D) $(ECO1_RTL) $(BENCH_MODELS) $(ECO1_BENCH_FILES) \
 	  > $(ECO1_BENCH_DIR)/patched/build.log 2>&1 || { grep -E '%Error' $(ECO1_BENCH_DIR)/patched/build.log | head -20; exit 1; }
 
-$(ECO1_BENCH_DIR)/base/obj/Vroc_tb: $(ECO1_SRC)/patched $(RTL_FILES)
+$(ECO1_BENCH_DIR)/base/obj/Vroc_tb: $(ECO1_SRC)/patched $(RTL_FILES) tests/bench_build.mk
 	@mkdir -p $(ECO1_BENCH_DIR)/base
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  -j $(BENCH_THREADS) --top-module roc_tb $(addprefix -I,$(ECO1_BENCH_INCS)) \
+	  -j $(BENCH_THREADS) $(BENCH_BUILD_FLAGS) --top-module roc_tb $(addprefix -I,$(ECO1_BENCH_INCS)) \
 	  -Mdir $(@D) $(RTL_FILES) $(BENCH_MODELS) $(ECO1_BENCH_FILES) \
 	  > $(ECO1_BENCH_DIR)/base/build.log 2>&1 || { grep -E '%Error' $(ECO1_BENCH_DIR)/base/build.log | head -20; exit 1; }
 
