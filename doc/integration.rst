@@ -10,8 +10,9 @@ notes give what the package, the front-end card and the test floor must
 provide. The function is given in the specification and the ports and
 registers in the interface description.
 
-Figures that depend on the layout are those of the run |run| (records in
-runs/). ``make integration-figures RUN=NAME`` writes them into these notes
+Figures that depend on the layout are those of the base, ``roc``, at the
+mission's grade of 135 MHz, in the run |run| (records in runs/). That run's
+record gives the same figures for the change level and for the 150 MHz grade. ``make integration-figures RUN=NAME`` writes them into these notes
 from the full sign-off report, the logs of the project's own checks, the
 timing reports and the scan chain file of that run, and fails when one of
 them is missing or did not pass.
