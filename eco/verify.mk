@@ -3,6 +3,8 @@ comma := ,
 ECO1_UNIT_DIR ?= build/eco1/unit
 ECO1_BENCH_DIR ?= build/eco1/bench
 ECO1_UNIT_SECONDS := 20
+# per-file compile options of the change's bench builds (tests/bench_build.mk says why)
+BENCH_BUILD_FLAGS = -MAKEFLAGS "-f $(CURDIR)/tests/bench_build.mk"
 
 ECO1_UNIT_RTL = $(addprefix $(ECO1_SRC)/rtl/,roc_pkg.sv roc_clock_gate.sv roc_frame_crc.sv)
 ECO1_UNIT_CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v

@@ -2,8 +2,6 @@ BENCH_DIR := build/bench
 BENCH_RUNS := workload saturate bist resets spi phases stopclk wrap disable cfd sparse testmode
 BENCH_PERIOD_NS := 7.407
 BENCH_THREADS ?= 4
-# per-file compile options of the bench's builds (tests/bench_build.mk says why)
-BENCH_BUILD_FLAGS = -MAKEFLAGS "-f $(CURDIR)/tests/bench_build.mk"
 
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_INCS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
@@ -31,10 +29,10 @@ cases-check: $(CASE_SOURCES)
 	$(PYTHON) model/gen_cases.py --out $(BENCH_DIR)/cases > /dev/null
 	for run in $(BENCH_RUNS); do diff -r $(CASES)/$$run $(BENCH_DIR)/cases/$$run || exit 1; done
 
-$(BENCH_DIR)/obj/Vroc_tb: $(BENCH_SOURCES) $(RTL_FILES) design.json tests/bench_build.mk
+$(BENCH_DIR)/obj/Vroc_tb: $(BENCH_SOURCES) $(RTL_FILES) design.json
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  -j $(BENCH_THREADS) $(BENCH_BUILD_FLAGS) --top-module roc_tb $(addprefix -I,$(BENCH_INCS)) \
+	  -j $(BENCH_THREADS) --top-module roc_tb $(addprefix -I,$(BENCH_INCS)) \
 	  -Mdir $(BENCH_DIR)/obj $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { grep -E '%Error' $(BENCH_DIR)/build.log | head -20; exit 1; }
 
