@@ -336,6 +336,9 @@ before the clock tree use ideal clocks.
      - 0 markers
      - 1,237,232; SIGNOFF PASS on all four levels
 
+ci-15.rst records why the CI of af89902 failed and the CI run of ea6687c
+that passed after the fix.
+
 runs/timing/ holds excerpts of the timing reports of every level at both
 grades (``make timing-excerpts-all RUN=NAME``; the run is named in each
 file), from the hand-off extraction, which equals sign-off's; those of
