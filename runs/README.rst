@@ -335,6 +335,15 @@ before the clock tree use ideal clocks.
      - 0
      - 0 markers
      - 1,237,232; SIGNOFF PASS on all four levels
+   * - signoff-13
+     - 845fd22
+     - the same from a clean checkout after the stamp fix, every own check in the recipe
+     - +0.634 (135), +0.230 (150)
+     - 0.00
+     - +0.045
+     - 0
+     - 0 markers
+     - 1,237,232; SIGNOFF PASS on all four levels
 
 ci-15.rst records why the CI of af89902 failed and the CI run of ea6687c
 that passed after the fix.
