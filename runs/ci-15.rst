@@ -55,3 +55,7 @@ otherwise idle machine: 14 passed, 0 failed, 1,109 s.
 check-eco1-unit fell from 913 s to 122 s. The sign-off bench with its
 mutants (check-bench, 916 s) runs beside the other checks and now sets the
 time.
+
+ci-16: the same on a clean clone of 715255e, which adds only records to
+ea6687c: 14 passed, 0 failed, 1,194 s (check-bench 1,013 s, check-eco1-unit
+138 s).
