@@ -85,6 +85,7 @@ PLACED_NETLIST ?= build/pnr/roc_placed.v
 -include eco/eco.mk
 -include eco/layout.mk
 -include eco/verify.mk
+-include w12/w12.mk
 
 place: $(PLACED_DEF)
 

@@ -270,6 +270,40 @@ clears the bits. The CRC runs over the header with these bits, as over the
 other fields. DROPPED, the trailer and the order and timing of the records are
 as at the base level.
 
+Long-window derivative
+----------------------
+
+The derivative ``roc_w12`` has the ports, resets, SPI frames, registers and
+record formats above, with the lane drop bits of ``roc_eco1`` in every frame
+header, and differs only in the rows below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x0000
+     - ID
+     - ro
+     - 0xD1FC
+     - chip identifier of the derivative
+   * - 0x1000 + 0x400 l + 2 a + h
+     - TEMPLATE
+     - cfg
+     - none
+     - half ``h`` of template word ``a`` (0 to 511) of lane ``l``
+
+Template word ``a = 32 j + p`` holds the weights of window position ``j``
+(0 to 11) and CFD phase ``p`` (0 to 31). Words 384 to 511 (``j`` from 12 to
+15) are stored and read back like the others, and the fit never reads them.
+Staging, refusal during readout, drain or BIST, and the readback of either
+half are as at the base. A run of BIST takes about 10,260 core cycles from
+the write to BIST until ``bist_done`` rises, and leaves March data in all 512
+words of every template.
+
 Contention and ordering
 -----------------------
 

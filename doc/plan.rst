@@ -1343,3 +1343,236 @@ The pad ring gives the die outline, which is fixed from the freeze on.
        edges, 9 on the east and west edges
    * - margin outside the pad cells
      - 140 um for the bond pads and the seal ring
+
+Long-window derivative
+----------------------
+
+A second front-end card has a shaper about twice as slow, so a pulse spans
+about twice as many samples. Its chip is a derivative of this one, the level
+``roc_w12``, with its 150 MHz grade ``roc_w12_150``. It has the same function,
+pads, package, die outline, clocks, modes and I/O timing, with two changes:
+the fit window is W = 12 in place of 6, and each lane's template memory is a
+RM_IHPSG13_1P_512x32_c2_bm_bist, because 12 window positions by 32 CFD phases
+need 384 words. The derivative is taped out after the base, so it also carries
+the lane drop bits (see Lane drop bits) as ordinary RTL, synthesized and
+scanned like the rest.
+
+Everything that this section does not name is as in the sections above, with
+W = 12 in every formula. The released RTL, testbench, cases and flow scripts
+stay as they are. The derivative's sources are copies of the released files
+with two sets of patches applied by make, the change level's (eco/) and then
+the derivative's own (w12/). The flow scripts serve both layouts and take the
+values that differ from the level's settings (w12/settings.tcl).
+
+Template memory
+~~~~~~~~~~~~~~~
+
+The word at address ``{j[3:0], q[5:1]}`` (9 bits) belongs to window position
+``j`` (0 to 11) and CFD phase ``q / 2``, with the charge weight in bits
+[31:16] and the time weight in bits [15:0] as at the base. The fit reads the
+words with ``j`` from 0 to 11, addresses 0 to 383. The 128 words with ``j``
+from 12 to 15 (addresses 384 to 511) are never read by the fit. They are
+ordinary memory words: SPI writes and reads them like every other word, and
+BIST tests them.
+
+Over SPI the template of lane ``l`` takes 1,024 addresses, ``0x1000 + 0x400 l
++ 2 a + h`` for word ``a`` (0 to 511) and half ``h``, so the four templates
+fill 0x1000 to 0x1FFF. Staging, refusal and the read of a word are as at the
+base. The register ID reads 0xD1FC, against 0xD1F0 on the base and the change
+level, so software can tell the two chips apart before it loads templates.
+The interface description gives the map.
+
+The fit's sums stay exact in 30 bits at W = 12, because
+``12 x 32,768 x 1,023 < 2^29``, so the accumulators keep their width.
+
+Window store
+~~~~~~~~~~~~
+
+Each channel keeps its last ``D = W + 6 = 18`` samples. The depth follows
+from the worst burst that the store must serve without loss, all eight
+channels of a lane closing windows in the same sample time while the fit is
+idle. The fits are served in closing order, W cycles each, and each reads its
+window's oldest sample in its first cycle. The eighth fit therefore starts
+``7 W = 84`` cycles after the first, plus the request pipeline of at most 3
+cycles. A channel's samples leave the FIFO 13.5 core cycles apart on average
+at 135 MHz (15 at 150 MHz), and at least 13 cycles apart because the FIFO's
+write pointer synchronizer moves a read by one cycle at most. In 87 cycles a
+channel therefore gets at most 6 new samples, so the eighth window's oldest
+sample sits at position ``W - 1 + 6 = 17``, the last of 18. The base's depth
+of ``W + 3`` would lose the sixth to eighth windows of such a burst at
+W = 12.
+
+A window whose oldest sample has left the store when its fit reads it is
+dropped and counted, as at the base, but at W = 12 this cannot happen in
+functional use. A channel's next crossing can come at the sample after its
+window closes at the earliest, so its next window closes at least ``W - P``
+sample times (10 or more, at least 130 core cycles) after the previous one.
+A request waits for at most seven others, one of them in progress, and is
+fitted within ``8 W + 3 = 99`` cycles, so no channel ever has two requests
+outstanding. The request queue of eight entries is therefore enough, and no
+window waits longer than the burst case above. The drop logic stays, as in
+the base's RTL. Only test mode reaches it, where the receivers take a word on
+every core cycle and a channel's samples come 8 cycles apart.
+
+The fit keeps up on average at every occupancy. It takes W = 12 cycles a
+window, so a lane fits at most 11.25 million windows a second at 135 MHz
+(12.5 million at 150 MHz). With the slow shaper a pulse spans about 12 samples
+above threshold, so a channel at occupancy ``o`` gives ``o x 10^7 / 12`` hits a
+second and a lane eight times that. At the mission's 5% occupancy a lane
+gives 0.33 million hits a second, 3.0% of the fit's capacity, and even
+back-to-back pulses on every channel (``o`` = 100%) fill 59% of it. Only
+pulses shorter than about 7.1 sample times on every channel at once could
+outrun the fit, and those are bursts that the queue and the store absorb up
+to the eight windows above.
+
+Latency
+~~~~~~~
+
+The budget of Latency gives W + 18 = 30 cycles at W = 12, within the bound of
+32. The W template reads take 12 cycles in place of 6, and no other step
+changes. The latency unit test runs the derivative's RTL at W = 12 with lone
+hits at every window offset ``P`` (0, 1 and 2), the runs with unequal offsets
+included, and fails above 32 cycles.
+
+Memory BIST
+~~~~~~~~~~~
+
+The controller's address counter spans 512 words, the depth of the largest
+macro. Each collar knows its macro's depth and accesses and compares only
+addresses below it, so a 256-word macro is idle while the counter is in the
+upper half. Each March element still visits every word of every macro once,
+in its order: an ascending element runs 0 to 255 on a 256-word macro and then
+waits, a descending one waits and then runs 255 to 0. The run takes
+``2 x 10 x 512 = 10,240`` operation cycles plus the same few cycles at each
+end as at the base, about 10,260 cycles, within the bound of 40,000. BIST_FAIL
+keeps one bit per macro in the base's order, bits [3:0] for the four
+templates. The rule on A_MEN and A_BIST_MEN around a change of A_BIST_EN, the
+forced clock gates and the clearing of pointers at the end are as at the
+base.
+
+Template read at the grade's clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512x32 macro's clock to data out is 6.38 to 6.52 ns at the slow corner
+in its Liberty, against 5.13 to 5.26 ns for the 256x32, and about 6.40 ns at
+the read register's load. The base's budget (see SRAM read) then leaves
+
+- at 7.407 ns: 7.407 - 0.2 - 6.40 x 1.05 - 0.34 = 0.15 ns for wire and clock
+  skew, and
+- at 6.667 ns: 6.667 - 0.2 - 6.40 x 1.05 - 0.34 = -0.59 ns.
+
+The base's layout, with the 512x32's delay put in its template read path,
+gives the same picture: the path has +0.57 ns at 6.667 ns with the 256x32
+and would have about -0.72 ns with the 512x32. No placement of the read
+register mends this, and a multicycle exception is ruled out because the fit
+reads one word every cycle. No other edge helps either. A read register on the
+falling edge after the next rising edge, or a latch open in the high phase,
+would still be open when the next read's data arrive at the fast corner,
+2.2 ns after the edge. The read must be captured between about 0.9 ns and
+2.2 ns after the next rising edge, counted from the macro's clock.
+
+The derivative therefore clocks each template macro early. A root clock gate
+of its own for each template macro, ``u_tmpl_gate_0`` to ``u_tmpl_gate_3`` in
+``u_clkrst``, takes the same enable and test enable as the lane's gate and
+drives only A_CLK and A_BIST_CLK of that lane's template memory. It stands at
+the macro's clock pins as a sink of the trunk, level with the lane gates,
+while the lane's registers sit five or six buffer stages below their gate, so
+the macro's clock leads the lane's registers by about 1.2 ns at the slow
+corner. The lead is a designed skew, not a timing exception. It moves the
+time from the stage before the macro to the read:
+
+- Template read. The lead adds to the read register's time, about +0.5 ns
+  at 6.667 ns.
+- Macro inputs. Address, control, write data and the BIST collar's registers
+  reach the macro's pins a lead earlier. On the base at 6.667 ns these paths
+  have +1.45 ns or more, and most of them carry hold delay cells of 0.6 to
+  0.8 ns, which the lead makes unnecessary, because it adds to their hold
+  slack as much as it takes from their setup.
+- Hold at the read register. The next read's data arrive 2.2 ns after the
+  macro's edge at the fast corner, far more than the lead at that corner.
+
+The clock tree targets of the base hold for every clock over its registers
+and macro clock pins, apart from the designed lead: the skew of each clock is
+at most 0.7 ns over every sink but the four template macros' clock pins, and
+each template macro's lead over its lane's template read register is between
+0.9 and 2.0 ns at the slow corner. The clock check reports both, and the
+whole spread of ``clk`` with the template macros in it, which is the lead
+plus the tree's own skew.
+
+Paths that grow with W
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - at W = 12
+     - closed by
+   * - window store read, 8 channels of 18 samples into the fit's sample
+       register
+     - a 144-to-1 multiplexer of 10 bits in place of 72-to-1, one level more
+     - synthesis at 6.667 ns; the multiplexer sits between two registers and
+       nothing else is in the cycle
+   * - fit index and its compare with W - 1, the store position
+       ``W - 1 - j + shifts`` up to 17
+     - 4- and 5-bit in place of 3- and 4-bit
+     - no change of stage
+   * - template address ``{j, q[5:1]}`` to the macro's pins
+     - 9 bits, a lead shorter (see above)
+     - address register beside the macro, as at the base
+   * - fit accumulators and products
+     - the same 30 and 27 bits
+     - unchanged
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is the base's, 2,341.44 x 1,375.92 um, and the macro rows, strips,
+halos and the frame buffers are placed by the same rules. Only the templates
+are taller, 191.34 um against 118.78 um, and stand at the same places with the
+same width, 416.64 um. Measured from the core's south edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (um)
+     - derivative (um)
+   * - escape strip, 22 rows
+     - 0 to 83.16
+     - 0 to 83.16
+   * - hit buffers, and their halo
+     - 83.16 to 201.94, to 241.94
+     - the same
+   * - templates, and their halo
+     - 83.16 to 201.94, to 241.94
+     - 83.16 to 274.50, to 314.50
+   * - lower frame buffer and its halo
+     - 429.18 to 587.96
+     - the same
+   * - band between the template halos of the two rows
+     - 892.04
+     - 746.92
+
+The north row mirrors the south one. The lane bands lose 72.56 um over each
+template, about 36,000 um2 of rows a template with its halo, and keep their
+height over the hit buffers. Between lane B's template halo and the lower
+frame buffer's halo 114.7 um remain (187.2 um at the base), which holds the
+east end of lane B's logic and the routes from the sorter to the frame unit.
+The ADC signal pads still face the gaps between the macros, whose widths do
+not change. The receivers stay in the strips.
+
+The supply is the base's mesh. The Metal5 straps over the macros, 2 um every
+20 um, cross the templates' Metal4 pins over the whole height and join
+TopMetal1, so a template gets 9 straps of each net in place of 6. Spare-cell
+groups lie on the base's grid over the rows between the macro rows' halos,
+which the script finds from the macros, so the lanes' groups sit above the
+taller templates and the count follows from the rows. The template gates stand
+at their macros' clock pins, on the macros' pin side.
+
+Cells and utilization
+  The cell count by unit comes from a trial synthesis of the derivative's RTL
+  (see Cells of the derivative). Utilization, standard cells and macros over
+  the core, is about 59% at the base. The taller templates add 120,900 um2 of
+  macro and the lanes grow, which gives about 66%, under the floorplan
+  target of 70%.
