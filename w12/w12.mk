@@ -1,4 +1,4 @@
-W12_SRC := build/w12/src
+W12_SRC ?= build/w12/src
 W12_SYNTH := build/w12/synth
 W12_SYNTH_NETLIST ?= $(W12_SYNTH)/$(TOP).v
 
@@ -11,10 +11,10 @@ W12_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("w12/
 
 .PHONY: w12-src w12-synth
 
-$(eval $(call stamp_rule,w12/src,$(W12_SOURCES) $(W12_PATCHES),))
+$(eval $(call stamp_rule,$(W12_SRC:build/%=%),$(W12_SOURCES) $(W12_PATCHES),))
 
 # As for the change level, a patch must apply exactly as written.
-$(W12_SRC)/patched: $(call stamp,w12/src)
+$(W12_SRC)/patched: $(call stamp,$(W12_SRC:build/%=%))
 	rm -rf $@ $(@D)/rtl $(@D)/tb $(@D)/model $(@D)/tests
 	: > $(@D)/patch.log
 	cp --parents $(W12_SOURCES) $(@D)/
