@@ -18,6 +18,8 @@ CLOCK_EMPTY = re.compile(r"^CLOCK (\S+) sinks 0$")
 CLOCK = re.compile(r"^CLOCK (\S+) sinks (\d+) insertion (-?[\d.]+) skew (-?[\d.]+) earliest (\S+) latest (\S+)$")
 SLEW_NONE = re.compile(r"^SLEW (\S+) unlimited$")
 SLEW = re.compile(r"^SLEW (\S+) limit ([\d.]+) pins (\d+) worst ([\d.]+) at (\S+) over (\d+)$")
+EARLY = re.compile(r"^EARLY (\S+) arrival (-?[\d.]+) lead (-?[\d.]+) over (\S+)$")
+SPREAD = re.compile(r"^SPREAD (\S+) sinks (\d+) skew (-?[\d.]+)$")
 
 
 def run(tool, script, out, mode, corner, args):
@@ -45,6 +47,8 @@ def parse(report):
     tree = None
     clocks = {}
     slews = {}
+    leads = {}
+    spreads = {}
     ended = False
     for line in open(report).read().splitlines():
         if ended:
@@ -63,13 +67,17 @@ def parse(report):
         elif match := SLEW.match(line):
             slews[match.group(1)] = (float(match.group(2)), int(match.group(3)),
                                      float(match.group(4)), match.group(5), int(match.group(6)))
+        elif match := EARLY.match(line):
+            leads[match.group(1)] = (float(match.group(3)), match.group(4))
+        elif match := SPREAD.match(line):
+            spreads[match.group(1)] = (int(match.group(2)), float(match.group(3)))
         else:
             raise ValueError(f"unparsed line: {line}")
     if not ended or tree is None:
         raise ValueError("report cut short")
     if not clocks.get("clk"):
         raise ValueError("clk has no sinks")
-    return tree, clocks, slews
+    return tree, clocks, slews, leads, spreads
 
 
 def main():
@@ -82,6 +90,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--insertion", type=float, default=3.5)
     parser.add_argument("--skew", type=float, default=0.7)
+    parser.add_argument("--lead", type=float, nargs=2, metavar=("MIN", "MAX"),
+                        help="window of an early macro's lead at the slow corner, where a level has such macros")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -104,6 +114,7 @@ def main():
         results = [job.result() for job in runs]
 
     trees = set()
+    lead_runs = 0
     worst = None
     rows = []
     for mode, corner, status, seconds, report in results:
@@ -111,7 +122,7 @@ def main():
             problems.append(f"{mode} {corner}: run ended with {status} after {seconds:.0f} s")
             continue
         try:
-            tree, clocks, slews = parse(report)
+            tree, clocks, slews, leads, spreads = parse(report)
         except ValueError as error:
             problems.append(f"{mode} {corner}: {error}")
             continue
@@ -126,6 +137,15 @@ def main():
                     problems.append(f"{mode} {corner} {clock}: {kind} {value:.3f} ns over {limit} ns")
                 if worst is None or value / limit > worst[0]:
                     worst = (value / limit, value, kind, clock, mode, corner)
+        lead_runs += bool(leads)
+        if leads and not args.lead:
+            problems.append(f"{mode} {corner}: early macros but no lead window")
+        for pin, (lead, reference) in sorted(leads.items()):
+            rows.append(f"{mode:5} {corner:4} lead {lead:.3f} ns of {pin} over {reference}")
+            if corner == "slow" and args.lead and not args.lead[0] <= lead <= args.lead[1]:
+                problems.append(f"{mode} {corner} {pin}: lead {lead:.3f} ns outside {args.lead[0]} to {args.lead[1]} ns")
+        for clock, (sinks, spread) in spreads.items():
+            rows.append(f"{mode:5} {corner:4} {clock:9} {sinks:6d} whole spread {spread:.3f} with the early macros")
         for clock, figures in slews.items():
             if figures is None:
                 continue
@@ -135,6 +155,9 @@ def main():
                 problems.append(f"{mode} {corner} {clock}: {over} clock pins over the slew limit of {limit} ns")
             if worst is None or slew / limit > worst[0]:
                 worst = (slew / limit, slew, "slew", clock, mode, corner)
+
+    if args.lead and lead_runs < len(results):
+        problems.append(f"a lead window is set, but {len(results) - lead_runs} of {len(results)} runs report no early macro")
 
     print("mode  corner clock     sinks insertion    skew  latest sink")
     for row in rows:

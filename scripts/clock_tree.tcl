@@ -127,6 +127,23 @@ if {$largest_fanout > 32} {
 set sinks [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]]
 foreach clock [all_clocks] {
   set latest([get_full_name $clock]) {}
+  set early([get_full_name $clock]) {}
+}
+
+# A level may clock some macros early by design (early_clock_groups in its
+# settings: macro instance, then the registers its lead is taken against).
+# Their pins leave the skew and are judged by their lead over the registers
+# that take their read data.
+if {![info exists early_clock_groups]} {
+  set early_clock_groups {}
+}
+proc early_sink {pin} {
+  foreach {macro reference} $::early_clock_groups {
+    if {[string match $macro/* $pin]} {
+      return 1
+    }
+  }
+  return 0
 }
 foreach pin $sinks {
   set clocks [get_property $pin clocks]
@@ -141,7 +158,13 @@ foreach pin $sinks {
     error "no arrival at [get_full_name $pin]"
   }
   set arrival [expr {[$path arrival] * 1e9}]
-  lappend latest([get_full_name [lindex $clocks 0]]) [list $arrival [get_full_name $pin]]
+  set name [get_full_name $pin]
+  set arrival_of($name) $arrival
+  if {[early_sink $name]} {
+    lappend early([get_full_name [lindex $clocks 0]]) [list $arrival $name]
+  } else {
+    lappend latest([get_full_name [lindex $clocks 0]]) [list $arrival $name]
+  }
 }
 
 foreach clock [all_clocks] {
@@ -155,6 +178,36 @@ foreach clock [all_clocks] {
   lassign [lindex $arrivals end] last last_pin
   result [format "CLOCK %s sinks %d insertion %.3f skew %.3f earliest %s latest %s" \
     $name [llength $arrivals] $last [expr {$last - $first}] $first_pin $last_pin]
+}
+
+# lead of each early macro pin over the earliest of its reference registers,
+# and the whole spread of its clock with the early pins in it
+foreach {macro reference} $early_clock_groups {
+  set references {}
+  foreach name [array names arrival_of $reference] {
+    lappend references [list $arrival_of($name) $name]
+  }
+  if {[llength $references] == 0} {
+    error "no clock pin of a register matches $reference"
+  }
+  lassign [lindex [lsort -real -index 0 $references] 0] reference_arrival reference_pin
+  set pins [array names arrival_of $macro/*]
+  if {[llength $pins] == 0} {
+    error "no clock pin of $macro"
+  }
+  foreach pin [lsort $pins] {
+    result [format "EARLY %s arrival %.3f lead %.3f over %s" $pin $arrival_of($pin) \
+      [expr {$reference_arrival - $arrival_of($pin)}] $reference_pin]
+  }
+}
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  if {[llength $early($name)] == 0} {
+    continue
+  }
+  set arrivals [lsort -real -index 0 [concat $latest($name) $early($name)]]
+  result [format "SPREAD %s sinks %d skew %.3f" $name [llength $arrivals] \
+    [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
 }
 
 # slew on every pin of the tree, where the constraints limit it
