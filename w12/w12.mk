@@ -26,3 +26,20 @@ $(W12_SRC)/patched: $(call stamp,$(W12_SRC:build/%=%))
 	touch $@
 
 w12-src: $(W12_SRC)/patched
+
+# Trial synthesis of the patched RTL with the base's script and settings. The derivative keeps
+# no unit of the base, so it reads no border times. Its templates need the 512x32 views, which
+# are added for this target only, so the base's synthesis inputs stay as they are.
+W12_TEMPLATE_MACRO := RM_IHPSG13_1P_512x32_c2_bm_bist
+W12_SYNTH_LIBS = $(filter-out $(CORNER_LIB),$(SLOW_LIBS)) \
+	$(KIT)/sg13g2_sram/lib/$(W12_TEMPLATE_MACRO)_slow_1p08V_125C.lib $(CORNER_LIB)
+W12_SYNTH_LEFS = $(CELL_LEFS) $(KIT)/sg13g2_sram/lef/$(W12_TEMPLATE_MACRO).lef
+
+w12-synth: w12-src
+	test -n "$(W12_RTL)"
+	$(MAKE) --no-print-directory SYNTH_DIR=$(W12_SYNTH) RTL_FILES="$(W12_RTL)" SYNTH_RTL="$(W12_RTL)" \
+	  SLOW_LIBS="$(W12_SYNTH_LIBS)" CELL_LEFS="$(W12_SYNTH_LEFS)" synth
+	test "$$(grep -cE '^ *$(W12_TEMPLATE_MACRO) \\u_core\.u_lane_[a-d]\.u_tmpl\.g_macro\.u_mem ' $(W12_SYNTH_NETLIST))" -eq 4 \
+	  || { echo "$(W12_SYNTH_NETLIST) lacks the four 512x32 template macros"; exit 1; }
+	test "$$(grep -cE '^ *sg13g2_slgcp_1 \\u_core\.u_clkrst\.u_tmpl_gate_[0-3]\.u_cell ' $(W12_SYNTH_NETLIST))" -eq 4 \
+	  || { echo "$(W12_SYNTH_NETLIST) lacks the four template clock gates"; exit 1; }
