@@ -467,6 +467,115 @@ cycle count, and found them right. Its findings:
      - Both figures stated with their source; the enables named.
      - grade-1
 
+Review of the long-window derivative
+------------------------------------
+
+The specification's Long-window derivative and the interface description's
+section of the same name were reviewed before the derivative's RTL and
+layout by a reviewer who had no part in them and who read only the
+specification, the interface description and the kit's views of the
+memories and cells. It recomputed the macro sizes, the vertical budget, the
+straps over the templates, the template addressing (lane 2, word 300, high
+half at 0x1A59), the fit's sum width, the store depth at both grades, the fit
+capacity, the latency, the BIST operation count and the read budgets at both
+grades, and found them right. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix
+     - test or run
+   * - The 512x32's clock to data out at the slow corner, 6.40 ns at the read
+       register's load and 6.72 ns with 5% OCV, is longer than the 6.667 ns
+       period, and neither the Liberty nor the datasheet gives a minimum
+       cycle time, so no timing check shows that the macro can start a read
+       before the last one has settled. The early clock moves the capture,
+       not the macro's cycle.
+     - serious
+     - None in the design: the kit's datasheet describes a one-cycle access
+       with 6.45 ns clock to data out at the slow corner, below the period,
+       and the Liberty's minimum pulse width is checked. The specification
+       lists the macro's cycle at 6.667 ns as an assumption of the 150 MHz
+       grade that rests on the datasheet. Two 256x32 macros a lane, each
+       read every other cycle, would need a two-cycle path, which the
+       derivative rules out.
+     - sign-off timing of ``roc_w12_150`` (pulse width and the paths in and
+       out of the macro); a transistor-level run of back-to-back reads was
+       not made (see Open weaknesses)
+   * - A lead window of 0.9 to 2.0 ns breaks the setup of the paths into the
+       template's pins: with the base's +1.45 ns and 0.1 ns of OCV on the
+       unshared clock path, a lead of 1.45 ns leaves -0.1 ns and 2.0 ns
+       leaves -0.65 ns on a pin without a removable delay cell. A register
+       that drives the macro early in the tree also keeps less of the hold
+       gain, so removing every delay cell is not safe.
+     - moderate
+     - The window is derived from both sides, 0.75 ns from the read and
+       about 1.3 ns from the input paths less OCV; the tree aims at 0.8 to
+       1.6 ns and the timing of every mode at every corner decides. Hold
+       repair stays on at the template pins.
+     - clock check of ``roc_w12`` (lead per lane); sign-off timing of both
+       levels in func and bist at both corners
+   * - The skew target of 0.7 ns over every register and macro clock pin
+       fails with the lead in it (about 1.2 + 0.6 ns), while the text said
+       that the base's targets hold. If the divider of ``clk_div2`` is
+       aligned to the earliest ``clk`` sink, a template macro pulls it and
+       every ``clk_div2`` register about 1.2 ns early.
+     - moderate
+     - The specification states the amended target for the derivative: skew
+       over every sink but the four template clock pins, the lead in its
+       window, the whole spread reported. The divider is aligned to the
+       earliest ``clk`` register only.
+     - clock check of ``roc_w12`` at every corner and mode; ``clk_div2``
+       insertion at most 3.5 ns
+   * - Utilization was given as 66%. The window store's 2,880 more scan
+       flip-flops alone take 183,000 um2, which gives about 68% with the
+       taller templates, and the store's read multiplexer and the tree come
+       on top. Lanes B and D lose 39% of the band between their templates
+       and the frame buffers.
+     - moderate
+     - Recomputed from the trial synthesis: 68.5% before the layout's
+       buffers, against the floorplan target of 70%. The layout's own figure
+       and its congestion are recorded.
+     - synth-w12-1; the derivative's placement and global route
+   * - The planned size was missing, and 35,000 cells cannot hold when the
+       base alone has 47,988.
+     - moderate
+     - Cells of the derivative gives the trial synthesis by unit, 54,923
+       cells (56,129 with buffers), as the corrected planned size.
+     - synth-w12-1
+   * - The fit's limit was given as pulses shorter than 7.1 samples. By the
+       candidate rule a channel's windows close at least ``W - P`` = 10
+       sample times apart, so the fit can never fall behind in functional
+       use.
+     - minor
+     - The paragraph now gives that bound: at most 71% of the fit at
+       135 MHz, 64% at 150 MHz; only test mode asks for more.
+     - the bench's burst case; the test-mode run
+   * - The store derivation took samples at least 13 cycles apart, but a
+       late synchronizer gives 12. The depth symbol ``D`` was also the CFD's
+       delay.
+     - minor
+     - Restated over seven samples, at least 93 cycles, against the 86 of
+       the eighth fit's first read; the depth is written out.
+     - the bench's burst case
+   * - The BIST duration of 10,260 cycles assumed 20 cycles at the ends; the
+       base's figure suggests more.
+     - minor
+     - Both documents give 10,250 cycles, measured in RTL simulation.
+     - ``FIGURE bist_cycles`` of the derivative's bench; the gate-level
+       BIST run
+   * - "Spare groups on the base's grid" could be read as the base's row
+       positions or as a grid found anew in the narrower band, which leaves
+       up to 283 um of wire from a point above a hit buffer's halo to its
+       nearest group.
+     - minor
+     - The groups are found from the macros by the same script, and the
+       placement's report lists each group's place.
+     - the derivative's spare report
+
 Open weaknesses
 ---------------
 
@@ -542,6 +651,16 @@ Open weaknesses
        grade, and a wrong alignment shows as sample times one frame apart
        between lanes.
      - alignment unit test, sweeps past the limit
+   * - Release 1.4: that the 512x32 template macro cycles at 6.667 ns at the
+       slow corner rests on the kit's datasheet (a one-cycle access, 6.45 ns
+       clock to data out) and not on a check, since the kit gives no
+       minimum cycle time. A transistor-level run of back-to-back reads on
+       the macro's netlist, about 110,000 transistors, was not made.
+     - moderate
+     - The 135 MHz grade does not depend on it (7.407 ns against 6.77 ns
+       with OCV). The 150 MHz grade of the derivative carries the
+       assumption, and the integration notes say so.
+     - none run; sign-off timing judges the macro's pins only
    * - Release 1.2: the four lane drop flags are outside the scan chains.
      - minor
      - They hold 0 through every scan load, so no scan pattern sees an

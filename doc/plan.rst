@@ -1388,19 +1388,24 @@ The fit's sums stay exact in 30 bits at W = 12, because
 Window store
 ~~~~~~~~~~~~
 
-Each channel keeps its last ``D = W + 6 = 18`` samples. The depth follows
-from the worst burst that the store must serve without loss, all eight
-channels of a lane closing windows in the same sample time while the fit is
-idle. The fits are served in closing order, W cycles each, and each reads its
-window's oldest sample in its first cycle. The eighth fit therefore starts
-``7 W = 84`` cycles after the first, plus the request pipeline of at most 3
-cycles. A channel's samples leave the FIFO 13.5 core cycles apart on average
-at 135 MHz (15 at 150 MHz), and at least 13 cycles apart because the FIFO's
-write pointer synchronizer moves a read by one cycle at most. In 87 cycles a
-channel therefore gets at most 6 new samples, so the eighth window's oldest
-sample sits at position ``W - 1 + 6 = 17``, the last of 18. The base's depth
-of ``W + 3`` would lose the sixth to eighth windows of such a burst at
-W = 12.
+Each channel keeps its last ``W + 6 = 18`` samples. The depth follows from
+the worst burst that the store must serve without loss, all eight channels
+of a lane closing windows in the same sample time while the fit is idle. The
+fits are served in closing order, W cycles each, and each reads its window's
+oldest sample in its first cycle. The request pipeline takes 2 cycles from
+the store write of a window's last sample to its fit's first read (3 from
+the FIFO read), so the eighth fit reads at most ``7 W + 2 = 86`` cycles after
+that write. A channel's samples leave the FIFO 13.5 core cycles apart on
+average at 135 MHz (15 at 150 MHz), and the FIFO's write pointer
+synchronizer moves each read by at most one cycle, so seven new samples of a
+channel take at least ``floor(7 x 13.5) - 1 = 93`` cycles (103 at 150 MHz).
+In 86 cycles a channel therefore gets at most 6 new samples, and the eighth
+window's oldest sample sits at position ``W - 1 + 6 = 17``, the last of 18.
+The base's depth of ``W + 3`` would lose the sixth to eighth windows of such a
+burst at W = 12. Each channel's sample count has 4 bits, because in test mode
+a request can wait ``8 W + 3 = 99`` cycles, 13 samples of its channel, and a
+3-bit count would wrap and fit the window from the wrong samples instead of
+dropping it.
 
 A window whose oldest sample has left the store when its fit reads it is
 dropped and counted, as at the base, but at W = 12 this cannot happen in
@@ -1414,16 +1419,16 @@ window waits longer than the burst case above. The drop logic stays, as in
 the base's RTL. Only test mode reaches it, where the receivers take a word on
 every core cycle and a channel's samples come 8 cycles apart.
 
-The fit keeps up on average at every occupancy. It takes W = 12 cycles a
-window, so a lane fits at most 11.25 million windows a second at 135 MHz
-(12.5 million at 150 MHz). With the slow shaper a pulse spans about 12 samples
-above threshold, so a channel at occupancy ``o`` gives ``o x 10^7 / 12`` hits a
-second and a lane eight times that. At the mission's 5% occupancy a lane
-gives 0.33 million hits a second, 3.0% of the fit's capacity, and even
-back-to-back pulses on every channel (``o`` = 100%) fill 59% of it. Only
-pulses shorter than about 7.1 sample times on every channel at once could
-outrun the fit, and those are bursts that the queue and the store absorb up
-to the eight windows above.
+The fit keeps up at every occupancy in functional use. Because a channel's
+windows close at least ``W - P`` = 10 sample times apart, a lane asks for at
+most eight fits (96 cycles) in 10 sample times, which are at least 134 core
+cycles at 135 MHz and 148 at 150 MHz, so the fit is busy at most 71% (64%)
+of the time. With the slow shaper a pulse spans about 12 samples above
+threshold, so a channel at occupancy ``o`` gives ``o x 10^7 / 12`` hits a
+second. At the mission's 5% occupancy a lane gives 0.33 million hits a
+second, 3.0% of the fit's capacity of 11.25 million windows a second (12.5
+million at 150 MHz). Only test mode, where a channel's samples come 8 cycles
+apart, can ask for more than the fit gives.
 
 Latency
 ~~~~~~~
@@ -1443,8 +1448,9 @@ addresses below it, so a 256-word macro is idle while the counter is in the
 upper half. Each March element still visits every word of every macro once,
 in its order: an ascending element runs 0 to 255 on a 256-word macro and then
 waits, a descending one waits and then runs 255 to 0. The run takes
-``2 x 10 x 512 = 10,240`` operation cycles plus the same few cycles at each
-end as at the base, about 10,260 cycles, within the bound of 40,000. BIST_FAIL
+``2 x 10 x 512 = 10,240`` operation cycles and 10 cycles at the ends, 10,250
+cycles from the start to ``bist_done`` in RTL simulation, within the bound of
+40,000. BIST_FAIL
 keeps one bit per macro in the base's order, bits [3:0] for the four
 templates. The rule on A_MEN and A_BIST_MEN around a change of A_BIST_EN, the
 forced clock gates and the clearing of pointers at the end are as at the
@@ -1465,11 +1471,12 @@ The base's layout, with the 512x32's delay put in its template read path,
 gives the same picture: the path has +0.57 ns at 6.667 ns with the 256x32
 and would have about -0.72 ns with the 512x32. No placement of the read
 register mends this, and a multicycle exception is ruled out because the fit
-reads one word every cycle. No other edge helps either. A read register on the
-falling edge after the next rising edge, or a latch open in the high phase,
-would still be open when the next read's data arrive at the fast corner,
-2.2 ns after the edge. The read must be captured between about 0.9 ns and
-2.2 ns after the next rising edge, counted from the macro's clock.
+reads one word every cycle. No other edge helps either. A read register on
+the falling edge after the next rising edge samples 3.3 ns after that edge,
+and a latch open in the high phase stays open until then, while the next
+read's data arrive 2.3 ns after it at the fast corner. The read must be
+captured between about 0.75 ns and 2.3 ns after the next rising edge,
+counted from the macro's clock.
 
 The derivative therefore clocks each template macro early. A root clock gate
 of its own for each template macro, ``u_tmpl_gate_0`` to ``u_tmpl_gate_3`` in
@@ -1484,20 +1491,38 @@ time from the stage before the macro to the read:
 - Template read. The lead adds to the read register's time, about +0.5 ns
   at 6.667 ns.
 - Macro inputs. Address, control, write data and the BIST collar's registers
-  reach the macro's pins a lead earlier. On the base at 6.667 ns these paths
-  have +1.45 ns or more, and most of them carry hold delay cells of 0.6 to
-  0.8 ns, which the lead makes unnecessary, because it adds to their hold
-  slack as much as it takes from their setup.
-- Hold at the read register. The next read's data arrive 2.2 ns after the
+  must reach the macro's pins a lead earlier. On the base at 6.667 ns these
+  paths have +1.45 ns or more, and most of them carry hold delay cells of
+  0.6 to 0.8 ns, which the lead largely makes unnecessary, because it adds to
+  their hold slack as much as it takes from their setup. A pin whose driving
+  register arrives early in the tree keeps less of that gain, so hold repair
+  stays on at the template pins.
+- Hold at the read register. The next read's data arrive 2.3 ns after the
   macro's edge at the fast corner, far more than the lead at that corner.
 
-The clock tree targets of the base hold for every clock over its registers
-and macro clock pins, apart from the designed lead: the skew of each clock is
-at most 0.7 ns over every sink but the four template macros' clock pins, and
-each template macro's lead over its lane's template read register is between
-0.9 and 2.0 ns at the slow corner. The clock check reports both, and the
-whole spread of ``clk`` with the template macros in it, which is the lead
-plus the tree's own skew.
+The lead therefore has a window. Its least value, about 0.75 ns at the slow
+corner, comes from the read at 6.667 ns with 5% OCV on the clock path that
+the macro and the read register do not share. Its greatest comes from the
+setup of the paths into the template's pins, about 1.3 ns on the base's
++1.45 ns less OCV, and more where a hold delay cell goes. The clock tree aims
+at a lead of 0.8 to 1.6 ns at the slow corner over the earliest template read
+register of the lane, and the timing of every mode at every corner decides.
+
+This amends the clock tree target for the derivative. The skew of each clock
+is at most 0.7 ns over its registers and macro clock pins other than the four
+template macros' clock pins, whose arrival is set by the lead instead. The
+whole spread of ``clk`` with them in it is the lead plus the tree's own skew,
+about 1.5 to 2 ns, and the clock check reports it beside the skew. The
+insertion limit of 3.5 ns holds for every sink. The divider of ``clk_div2``
+is aligned to the earliest ``clk`` register and not to a template macro.
+
+The kit's datasheet of the 512x32 describes a one-cycle access and gives a
+clock to data out of 6.45 ns at the slow corner, within the 6.667 ns period,
+and a minimum clock pulse width, but no minimum cycle time, and its Liberty
+has no minimum period. The timing checks can therefore judge only the paths
+into and out of the macro. That the macro cycles at 6.667 ns at the slow
+corner rests on the datasheet, and is listed as an unverified assumption of
+the 150 MHz grade.
 
 Paths that grow with W
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1564,15 +1589,64 @@ not change. The receivers stay in the strips.
 
 The supply is the base's mesh. The Metal5 straps over the macros, 2 um every
 20 um, cross the templates' Metal4 pins over the whole height and join
-TopMetal1, so a template gets 9 straps of each net in place of 6. Spare-cell
-groups lie on the base's grid over the rows between the macro rows' halos,
-which the script finds from the macros, so the lanes' groups sit above the
-taller templates and the count follows from the rows. The template gates stand
+TopMetal1, so a template gets 9 straps of each net in place of 6. The spare-cell
+groups are placed by the base's script, which spreads its grid over the band
+between the macro rows' halos as it finds them from the macros, so the grid
+is narrower than the base's and its rows lie above the taller templates. The
+placement's spare report lists each group's place. The template gates stand
 at their macros' clock pins, on the macros' pin side.
 
-Cells and utilization
-  The cell count by unit comes from a trial synthesis of the derivative's RTL
-  (see Cells of the derivative). Utilization, standard cells and macros over
-  the core, is about 59% at the base. The taller templates add 120,900 um2 of
-  macro and the lanes grow, which gives about 66%, under the floorplan
-  target of 70%.
+Utilization
+  Standard cells and macros over the core are 59.1% at the base. The trial
+  synthesis (see Cells of the derivative) adds 301,500 um2 of area to the
+  base's synthesis, 120,900 um2 of it in the taller templates and most of
+  the rest in the window store's 2,880 more flip-flops, which gives about
+  68.5% before the layout's buffers, against the floorplan target of 70%.
+  The layout's own figure is recorded in its run.
+
+Cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The planned size of the derivative was 35,000 cells, the base's 31,000 and
+about 4,000 for the longer window. The base measures 47,988 cells by unit
+(see Synthesis by unit), so the plan is corrected to the trial synthesis of
+the derivative (run synth-w12-1), 54,923 cells by unit, 56,129 with buffers,
+under the ceiling of 70,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - base
+     - derivative
+   * - lane, each
+     - 9,812 to 9,878
+     - 11,529 to 11,587
+   * - register file and SPI slave
+     - 2,706
+     - 2,741
+   * - frame unit
+     - 2,691
+     - 2,674
+   * - receivers, four
+     - 1,904
+     - 1,904
+   * - merge sorter
+     - 1,013
+     - 999
+   * - BIST controller
+     - 194
+     - 206
+   * - clocking, readout control, glue and top
+     - 132
+     - 134
+   * - total
+     - 47,988
+     - 54,923
+   * - registers
+     - 11,066
+     - 14,061
+
+Each lane gains 747 registers, 720 of them in the window store. The store's
+read of 8 channels of 18 samples takes its logic from 1,609 to 2,950 cells.
+The fit's multipliers, accumulators and divider keep their widths.
