@@ -86,6 +86,8 @@ PLACED_NETLIST ?= build/pnr/roc_placed.v
 -include eco/layout.mk
 -include eco/verify.mk
 -include w12/w12.mk
+-include w12/verify.mk
+-include w12/layout.mk
 
 place: $(PLACED_DEF)
 

@@ -14,22 +14,34 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# every root gate at the centre of the registers and macros behind it
+# Every root gate at the centre of the registers and macros behind it. A gate
+# that clocks macros alone stands at their clock pins, on the pin side.
 foreach name $root_gates {
   set gate [$block findInst $name]
   if {$gate eq "NULL"} {
     error "root gate $name is missing"
   }
+  set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set at_pins 1
+  foreach iterm $loads {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set at_pins 0
+    }
+  }
   set sum_x 0
   set sum_y 0
   set count 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
+  foreach iterm $loads {
+    if {$at_pins} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
       lassign [centre [$iterm getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
     }
+    incr sum_x $x
+    incr sum_y $y
+    incr count
   }
   $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   $gate setPlacementStatus PLACED
@@ -130,14 +142,16 @@ foreach inst $divided_clock_cells {
 }
 
 # The tree builder follows clk through the test input of each test clock mux
-# and would balance the adc and output registers as sinks of clk. The input
-# is taken off for the build and joined to the clk tree afterwards.
-foreach {name pin source} $test_clock_muxes {
+# and would balance the adc and output registers as sinks of clk, and it
+# balances the branch of an early gate as well. Those inputs are taken off
+# for the build and joined to the clk tree afterwards.
+set taken_off [concat $test_clock_muxes $early_clock_gates]
+foreach {name pin source} $taken_off {
   [[$block findInst $name] findITerm $pin] disconnect
 }
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
   -max_skew $cts_max_skew -no_gate_clones
-foreach {name pin source} $test_clock_muxes {
+foreach {name pin source} $taken_off {
   if {$source eq "trunk"} {
     set net [[[$block findInst [get_name [lindex $trunk 0]]] findITerm X] getNet]
   } else {
@@ -315,6 +329,11 @@ estimate_parasitics -placement
 puts $report [timing_summary]
 foreach corner $timing_corners {
   puts $report "\nclock arrival at the $corner corner (ns)\n[clock_summary func_$corner]"
+}
+if {[llength $early_clock_groups] > 0} {
+  set leads [clock_leads func_slow]
+  puts "early macros at the slow corner\n$leads"
+  puts $report "\nearly macros at the slow corner, lead window $early_clock_lead ns\n$leads"
 }
 close $report
 report_design_area

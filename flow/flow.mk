@@ -1,21 +1,28 @@
 PNR_DIR := build/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(SDC_FUNC)
-PNR_COMMON := flow/load.tcl flow/settings.tcl
+# The layout of another level names it in PNR_LEVEL and sets folders of its own (w12/layout.mk).
+# The level's own values are in LEVEL/settings.tcl, which flow/settings.tcl sources.
+PNR_LEVEL ?=
+PNR_SETTINGS := flow/settings.tcl $(if $(PNR_LEVEL),$(PNR_LEVEL)/settings.tcl)
+PNR_COMMON := flow/load.tcl $(PNR_SETTINGS)
+LEVEL_ENV := ROC_LEVEL=$(PNR_LEVEL)
+# stamps are named by the folder, pnr/STAGE for the base
+PNR_STAMP := $(PNR_DIR:build/%=%)
 PNR_STAGES := 1_floorplan 2_macros 3_scan 4_pdn 5_place
 
 # the tool comes from tools/tools.mk; without it every stage stops here
 pnr_tool = $(or $(PNR),$(error PNR is empty: tools/tools.mk names the place-and-route tool))
 openroad_tool = $(or $(OPENROAD),$(error OPENROAD is empty: tools/tools.mk names it))
 
-PNR_ENV = PNR_OUT=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) ROC_GRADE=$(BUILD_GRADE)
+PNR_ENV = PNR_OUT=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) ROC_GRADE=$(BUILD_GRADE) $(LEVEL_ENV)
 
 # $(call pnr_stage,STAGE,SCRIPT,INPUTS)
 define pnr_stage
-$(eval $(call stamp_rule,pnr/$(1),$(2) $(PNR_COMMON) $(3),$(TOOL_VERSIONS) grade=$(BUILD_GRADE)))
-$(call stamp,pnr/$(1)): $(3)
+$(eval $(call stamp_rule,$(PNR_STAMP)/$(1),$(2) $(PNR_COMMON) $(3),$(TOOL_VERSIONS) grade=$(BUILD_GRADE)))
+$(call stamp,$(PNR_STAMP)/$(1)): $(3)
 
-$(PNR_DIR)/$(1).odb: $(call stamp,pnr/$(1)) $(3)
+$(PNR_DIR)/$(1).odb: $(call stamp,$(PNR_STAMP)/$(1)) $(3)
 	@mkdir -p $(PNR_DIR)
 	@echo "$(1)"
 	@start=$$$$SECONDS; \
@@ -35,8 +42,8 @@ $(PLACED_DEF) $(PLACED_NETLIST) $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/5_place
 	cp $(PNR_DIR)/5_place.v $(PLACED_NETLIST)
 	test -s $(PNR_DIR)/scan_chains.txt && touch $(PNR_DIR)/scan_chains.txt
 
-$(PNR_DIR)/5_place.png: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ \
+$(PNR_DIR)/5_place.png: $(PLACED_DEF) flow/picture.tcl $(PNR_SETTINGS)
+	$(LEVEL_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ \
 	  $(openroad_tool) -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 	test -s $@
@@ -47,7 +54,7 @@ $(addprefix pnr-,$(PNR_STAGES)): pnr-%: $(PNR_DIR)/%.odb
 
 # the placed design held to the floorplan and scan targets
 check-floorplan: $(PLACED_DEF) $(PNR_DIR)/scan_chains.txt
-	PNR_OUT=$(PNR_DIR) CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	$(LEVEL_ENV) PNR_OUT=$(PNR_DIR) CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
 	  $(openroad_tool) -exit -no_init flow/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1 \
 	  || { grep -E '^(FAIL|ok)' $(PNR_DIR)/check_floorplan.log; tail -5 $(PNR_DIR)/check_floorplan.log; exit 1; }
 	grep -E '^(ok|FAIL)|passed' $(PNR_DIR)/check_floorplan.log
@@ -57,7 +64,7 @@ check-floorplan-negative: $(PLACED_DEF) $(PNR_DIR)/scan_chains.txt
 	@mkdir -p $(PNR_DIR)/negative
 	sed -E 's/^( *- spare_g00_and2_0 [^ ]+ \+ )FIXED/\1PLACED/' $(PLACED_DEF) > $(PNR_DIR)/negative/placed.def
 	! cmp -s $(PLACED_DEF) $(PNR_DIR)/negative/placed.def
-	! PNR_OUT=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/negative/placed.def CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	! $(LEVEL_ENV) PNR_OUT=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/negative/placed.def CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
 	  $(openroad_tool) -exit -no_init flow/check_floorplan.tcl > $(PNR_DIR)/negative/check_floorplan.log 2>&1
 	grep '^FAIL: spare spare_g00_and2_0 is PLACED, not fixed' $(PNR_DIR)/negative/check_floorplan.log
 
@@ -86,8 +93,8 @@ $(ROUTED_DEF) $(ROUTED_NETLIST) &: $(PNR_DIR)/9_finish.odb
 # Hand-off parasitics: the routed DEF extracted by the open extractor with the
 # kit's rules and via resistances, as sign-off extracts it (flow/extract.tcl).
 # The flow's timing reports, views and own checks all read these.
-$(PNR_DIR)/9_finish.spef: $(ROUTED_DEF) flow/extract.tcl flow/settings.tcl
-	EXTRACT_DEF=$(ROUTED_DEF) EXTRACT_SPEF=$@.new $(openroad_tool) -exit -no_init flow/extract.tcl \
+$(PNR_DIR)/9_finish.spef: $(ROUTED_DEF) flow/extract.tcl $(PNR_SETTINGS)
+	$(LEVEL_ENV) EXTRACT_DEF=$(ROUTED_DEF) EXTRACT_SPEF=$@.new $(openroad_tool) -exit -no_init flow/extract.tcl \
 	  > $(PNR_DIR)/extract.log 2>&1 || { tail -20 $(PNR_DIR)/extract.log; exit 1; }
 	grep -q '^\*D_NET' $@.new
 	mv -f $@.new $@
@@ -102,8 +109,8 @@ $(PNR_DIR)/9_finish_%.spef: $(PNR_DIR)/9_finish.spef
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
 	grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@
 
-$(PNR_DIR)/9_finish.png: $(ROUTED_DEF) flow/picture.tcl flow/settings.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE=$@ \
+$(PNR_DIR)/9_finish.png: $(ROUTED_DEF) flow/picture.tcl $(PNR_SETTINGS)
+	$(LEVEL_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE=$@ \
 	  $(openroad_tool) -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/picture_routed.log; exit 1; }
 	test -s $@
@@ -138,7 +145,7 @@ check-route: $(foreach corner,slow fast,$(PNR_DIR)/9_finish_$(corner).spef)
 # session
 TIMING_DIR ?= build/timing/roc_$(GRADE)
 TIMING_CORNERS := slow fast
-TIMING_MODES := $(shell echo 'source flow/settings.tcl; puts $$report_modes' | tclsh)
+TIMING_MODES := $(shell echo 'source flow/settings.tcl; puts $$report_modes' | $(LEVEL_ENV) tclsh)
 TIMING_REPORTS := $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/$(mode)_$(corner).rpt))
 
 $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/$(mode)_%.rpt): $(PNR_DIR)/9_finish_%.spef $(PNR_DIR)/9_finish.odb \
@@ -159,9 +166,9 @@ FINAL_GDS := $(FINAL_DIR)/roc_chip.gds
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_SCRIPTS := $(KLAYOUT_KIT)/tech/scripts
 KLAYOUT_KIT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT)
-GDS_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs]' | tclsh)
-GDS_CELLS := $(shell echo 'source flow/settings.tcl; puts $$cell_layouts' | tclsh)
-GDS_MAP := $(shell echo 'source flow/settings.tcl; puts $$layer_map' | tclsh)
+GDS_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs]' | $(LEVEL_ENV) tclsh)
+GDS_CELLS := $(shell echo 'source flow/settings.tcl; puts $$cell_layouts' | $(LEVEL_ENV) tclsh)
+GDS_MAP := $(shell echo 'source flow/settings.tcl; puts $$layer_map' | $(LEVEL_ENV) tclsh)
 
 # The seal ring's cell takes its width along y, so the die's width and height
 # go in swapped; the bounding box of the result must equal the die.
@@ -175,7 +182,7 @@ $(FINAL_DIR)/sealring.gds: $(PNR_DIR)/1_floorplan.rpt
 	    sys.exit(0 if abs(box.width() - float(sys.argv[2])) < 0.01 and abs(box.height() - float(sys.argv[3])) < 0.01 else f"seal ring {box}")' \
 	    $@ $$width $$height
 
-$(FINAL_DIR)/roc_chip_unfilled.gds: $(ROUTED_DEF) $(FINAL_DIR)/sealring.gds flow/gds.py flow/settings.tcl
+$(FINAL_DIR)/roc_chip_unfilled.gds: $(ROUTED_DEF) $(FINAL_DIR)/sealring.gds flow/gds.py $(PNR_SETTINGS)
 	@mkdir -p $(@D)
 	klayout -b -r flow/gds.py -rd def_file=$(ROUTED_DEF) -rd top=$(TOP) \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd map_file=$(GDS_MAP) \
@@ -187,7 +194,7 @@ $(FINAL_DIR)/roc_chip_unfilled.gds: $(ROUTED_DEF) $(FINAL_DIR)/sealring.gds flow
 # step had not ended after half an hour on a die of this size, and its 1 um
 # squares left Metal3 to Metal5 under their density, so flow/fill.py fills
 # Activ, GatPoly and Metal1 to Metal5. It runs on the layout's thread count.
-FILL_THREADS := $(shell echo 'source flow/settings.tcl; puts $$threads' | tclsh)
+FILL_THREADS := $(shell echo 'source flow/settings.tcl; puts $$threads' | $(LEVEL_ENV) tclsh)
 
 $(FINAL_DIR)/roc_chip_topmetal.gds: $(FINAL_DIR)/roc_chip_unfilled.gds
 	$(KLAYOUT_KIT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/filler.py \

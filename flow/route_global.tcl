@@ -43,6 +43,9 @@ puts $report [timing_summary]
 foreach corner $timing_corners {
   puts $report "\nclock arrival at the $corner corner (ns)\n[clock_summary func_$corner]"
 }
+if {[llength $early_clock_groups] > 0} {
+  puts $report "\nearly macros at the slow corner, lead window $early_clock_lead ns\n[clock_leads func_slow]"
+}
 close $report
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end >> [file join $out_dir 7_groute.rpt]

@@ -14,33 +14,12 @@ set sram_masters {
   RM_IHPSG13_1P_256x64_c2_bm_bist
 }
 set tech_lef [kit_view lef/sg13g2_tech.lef sg13g2_stdcell/lef/sg13g2_tech.lef]
-set cell_lefs [list \
-  [kit_view lef/sg13g2_stdcell.lef sg13g2_stdcell/lef/sg13g2_stdcell.lef] \
-  [kit_view lef/sg13g2_io.lef sg13g2_io/lef/sg13g2_io.lef] \
-  $kit_platform/lef/bondpad_70x70.lef]
-foreach master $sram_masters {
-  lappend cell_lefs [kit_view lef/$master.lef sg13g2_sram/lef/$master.lef]
-}
-# Liberty by corner: standard cells, i/o cells and memories. The dummy i/o
-# library comes last and gives only the corner cell, taken from the kit's dummy
-# library by make (build/kit), whose other cells carry placeholder delays.
+# conditions of each corner's Liberty: standard cells, i/o cells and memories
 set corner_conditions {
   slow {1p08V_125C 1p08V_3p0V_125C 1p08V_125C}
   typ {1p20V_25C 1p2V_3p3V_25C 1p20V_25C}
   fast {1p32V_m40C 1p32V_3p6V_m40C 1p32V_m55C}
 }
-foreach {corner conditions} $corner_conditions {
-  lassign $conditions cells io memories
-  set libs [list \
-    [kit_view lib/sg13g2_stdcell_${corner}_$cells.lib sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_$cells.lib] \
-    $kit/sg13g2_io/lib/sg13g2_io_${corner}_$io.lib]
-  foreach master $sram_masters {
-    lappend libs [kit_view lib/${master}_${corner}_$memories.lib sg13g2_sram/lib/${master}_${corner}_$memories.lib]
-  }
-  lappend libs build/kit/sg13g2_io_corner.lib
-  set corner_libs($corner) $libs
-}
-set slow_libs $corner_libs(slow)
 set rc_script $kit_platform/setRC.tcl
 set site CoreSite
 set row_height 3.78
@@ -264,6 +243,15 @@ set test_clock_muxes {
   u_core.u_clkrst.u_adc_mux_3.u_cell A1 trunk
   u_core.u_frame.u_out_mux.u_cell A1 u_core.u_clkrst.u_back_gate.u_cell
 }
+# Root gates that lead the tree by design, their clock input and the root
+# gate whose clock input they take after the tree. The tree builder balances
+# every branch behind a gate against the rest, so their input is taken off
+# for the build, as for the test clock muxes. The base has none.
+set early_clock_gates {}
+# Macros clocked early by design, each with the registers that take its read
+# data. Their lead over those registers is reported, and the clock skew
+# leaves them out.
+set early_clock_groups {}
 # the mux input behind the clock divider, and the cell that parts its data loads off
 set divided_clock_pin {u_core.u_frame.u_out_mux.u_cell A0}
 set divider_data_buffer sg13g2_buf_1
@@ -318,7 +306,45 @@ set clock_insertion_limit 3.5
 set clock_skew_limit 0.7
 set report_modes {func shift bist}
 
-# gds: the kit's drawn cells, the same views as the LEF files above
+# gds: the layer map of the kit's flow platform
+set layer_map $kit_platform/sg13g2.map
+
+# A run that names a level (ROC_LEVEL, such as w12) takes that level's own
+# values from its settings file, which overrides those above.
+if {[info exists ::env(ROC_LEVEL)] && $::env(ROC_LEVEL) ne ""} {
+  set level_settings [file join [file dirname [info script]] .. $::env(ROC_LEVEL) settings.tcl]
+  if {![file exists $level_settings]} {
+    error "level $::env(ROC_LEVEL) has no settings file $level_settings"
+  }
+  source $level_settings
+}
+
+# kit views of the memories in use
+set cell_lefs [list \
+  [kit_view lef/sg13g2_stdcell.lef sg13g2_stdcell/lef/sg13g2_stdcell.lef] \
+  [kit_view lef/sg13g2_io.lef sg13g2_io/lef/sg13g2_io.lef] \
+  $kit_platform/lef/bondpad_70x70.lef]
+foreach master $sram_masters {
+  lappend cell_lefs [kit_view lef/$master.lef sg13g2_sram/lef/$master.lef]
+}
+
+# Liberty by corner. The dummy i/o library comes last and gives only the
+# corner cell, taken from the kit's dummy library by make (build/kit), whose
+# other cells carry placeholder delays.
+foreach {corner conditions} $corner_conditions {
+  lassign $conditions cells io memories
+  set libs [list \
+    [kit_view lib/sg13g2_stdcell_${corner}_$cells.lib sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_$cells.lib] \
+    $kit/sg13g2_io/lib/sg13g2_io_${corner}_$io.lib]
+  foreach master $sram_masters {
+    lappend libs [kit_view lib/${master}_${corner}_$memories.lib sg13g2_sram/lib/${master}_${corner}_$memories.lib]
+  }
+  lappend libs build/kit/sg13g2_io_corner.lib
+  set corner_libs($corner) $libs
+}
+set slow_libs $corner_libs(slow)
+
+# gds: the kit's drawn cells, the same views as the LEF files
 set cell_layouts [list \
   [kit_view gds/sg13g2_stdcell.gds sg13g2_stdcell/gds/sg13g2_stdcell.gds] \
   [kit_view gds/sg13g2_io.gds sg13g2_io/gds/sg13g2_io.gds] \
@@ -326,4 +352,3 @@ set cell_layouts [list \
 foreach master $sram_masters {
   lappend cell_layouts [kit_view gds/$master.gds sg13g2_sram/gds/$master.gds]
 }
-set layer_map $kit_platform/sg13g2.map

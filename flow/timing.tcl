@@ -77,11 +77,22 @@ proc timing_summary {} {
   return [join $lines \n]
 }
 
+# a clock pin of a macro that the level clocks early by design
+proc early_clock_pin {pin} {
+  foreach {macro reference} $::early_clock_groups {
+    if {[string match $macro/* $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Clock arrival at every register and macro clock pin, midway between the
 # early and the late arrival, as {clock {pin latency}} for one scene. Clock
 # gates and the registers that make generated clocks count as part of the
-# tree, not as sinks.
-proc clock_arrivals {scene} {
+# tree, not as sinks. The early macros' pins are left out unless asked for,
+# and clock_leads gives their lead.
+proc clock_arrivals {scene {with_early 0}} {
   set tree_cells {}
   foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {
@@ -103,7 +114,7 @@ proc clock_arrivals {scene} {
         set in_tree 1
       }
     }
-    if {$in_tree} {
+    if {$in_tree || (!$with_early && [early_clock_pin [get_full_name $pin]])} {
       continue
     }
     sta::with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
@@ -141,6 +152,31 @@ proc clock_summary {scene} {
     lappend lines [format "%-10s %6d %6d %7.3f %7.3f %7.3f %7.3f" $clock [llength $values] $macros \
       $least [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $most [expr {$most - $least}]]
   }
+  return [join $lines \n]
+}
+
+# Lead of each early macro's clock pins over the registers that take its
+# read data (early_clock_groups), against the earliest and the latest of them,
+# and the spread of clk with the early pins in it.
+proc clock_leads {scene} {
+  set arrivals [dict get [clock_arrivals $scene 1] clk]
+  set lines {}
+  foreach {macro reference} $::early_clock_groups {
+    set references [dict values [dict filter $arrivals key $reference]]
+    set pins [dict filter $arrivals key $macro/*]
+    if {[llength $references] == 0 || [dict size $pins] == 0} {
+      error "no clk arrival at $macro or at $reference"
+    }
+    set earliest [tcl::mathfunc::min {*}$references]
+    set latest [tcl::mathfunc::max {*}$references]
+    dict for {pin arrival} $pins {
+      lappend lines [format "%-50s %6.3f ns, lead %.3f to %.3f ns over %d registers" $pin $arrival \
+        [expr {$earliest - $arrival}] [expr {$latest - $arrival}] [llength $references]]
+    }
+  }
+  set values [dict values $arrivals]
+  lappend lines [format "clk spread with the early pins %.3f ns" \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
   return [join $lines \n]
 }
 

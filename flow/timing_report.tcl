@@ -34,6 +34,16 @@ if {$corner eq "slow"} {
       lappend failures "clock $clock skew $skew ns over $clock_skew_limit"
     }
   }
+  if {[llength $early_clock_groups] > 0} {
+    set leads [clock_leads func_$corner]
+    puts $report "\nearly macros, lead window $early_clock_lead ns\n$leads"
+    lassign $early_clock_lead shortest longest
+    foreach line [split $leads \n] {
+      if {[regexp {^(\S+) .* lead ([-0-9.]+) to} $line -> pin lead] && ($lead < $shortest || $lead > $longest)} {
+        lappend failures "$pin leads its read registers by $lead ns, outside $early_clock_lead"
+      }
+    }
+  }
 }
 close $report
 

@@ -1,0 +1,45 @@
+# memories of roc_w12: 512-word templates in place of the base's 256
+set sram_masters {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+
+# macro rows, the templates at the base's places
+set macro_rows(south) {
+  u_lane_a*u_tmpl*u_mem RM_IHPSG13_1P_512x32_c2_bm_bist
+  u_lane_a*u_hitbuf*u_mem RM_IHPSG13_1P_256x48_c2_bm_bist
+  u_lane_b*u_hitbuf*u_mem RM_IHPSG13_1P_256x48_c2_bm_bist
+  u_lane_b*u_tmpl*u_mem RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+set macro_rows(north) {
+  u_lane_c*u_tmpl*u_mem RM_IHPSG13_1P_512x32_c2_bm_bist
+  u_lane_c*u_hitbuf*u_mem RM_IHPSG13_1P_256x48_c2_bm_bist
+  u_lane_d*u_hitbuf*u_mem RM_IHPSG13_1P_256x48_c2_bm_bist
+  u_lane_d*u_tmpl*u_mem RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+
+# template gates, at their memories' clock pins
+lappend root_gates \
+  u_core.u_clkrst.u_tmpl_gate_0.u_cell \
+  u_core.u_clkrst.u_tmpl_gate_1.u_cell \
+  u_core.u_clkrst.u_tmpl_gate_2.u_cell \
+  u_core.u_clkrst.u_tmpl_gate_3.u_cell
+
+# The template read takes 6.4 ns of the 6.667 ns period at the slow corner, so
+# each template gate takes clk level with its lane's gate, and the memory's
+# clock leads the lane's registers by the depth of the lane's tree.
+set early_clock_gates {
+  u_core.u_clkrst.u_tmpl_gate_0.u_cell CLK u_core.u_clkrst.u_lane_gate_0.u_cell
+  u_core.u_clkrst.u_tmpl_gate_1.u_cell CLK u_core.u_clkrst.u_lane_gate_1.u_cell
+  u_core.u_clkrst.u_tmpl_gate_2.u_cell CLK u_core.u_clkrst.u_lane_gate_2.u_cell
+  u_core.u_clkrst.u_tmpl_gate_3.u_cell CLK u_core.u_clkrst.u_lane_gate_3.u_cell
+}
+set early_clock_groups {
+  u_core.u_lane_a.u_tmpl.g_macro.u_mem u_core.u_lane_a.u_tmpl.rdata*
+  u_core.u_lane_b.u_tmpl.g_macro.u_mem u_core.u_lane_b.u_tmpl.rdata*
+  u_core.u_lane_c.u_tmpl.g_macro.u_mem u_core.u_lane_c.u_tmpl.rdata*
+  u_core.u_lane_d.u_tmpl.g_macro.u_mem u_core.u_lane_d.u_tmpl.rdata*
+}
+# the clock tree's aim for that lead at the slow corner (ns)
+set early_clock_lead {0.8 1.6}
