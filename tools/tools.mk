@@ -82,6 +82,16 @@ eco1-equiv: eco1-src build/equiv/eco1_routed/pass
 
 .PHONY: eco1-equiv
 
+# The derivative's placed netlist against its patched RTL, with its synthesis's stages as hints and
+# the 512x32 views, which a make of its own takes in place of the base's.
+W12_EQUIV_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("w12/design.json"))["files"]))' 2>/dev/null)
+$(eval $(call equiv_job,w12_placed,build/w12/pnr/roc_placed.v,$(W12_EQUIV_RTL)))
+
+w12-equiv-placed: w12-place
+	+$(MAKE) --no-print-directory build/equiv/w12_placed/pass SYNTH_DIR=$(W12_SYNTH) SLOW_LIBS="$(W12_SYNTH_LIBS)"
+
+.PHONY: w12-equiv-placed
+
 # Own sign-off checks: a four-state run of a bench, compiled and run at once.
 # $(call four_state_sim,TOP,FILES) for RTL, $(call four_state_sim,TOP,FILES,netlist) for a
 # netlist on the kit's cell models, whose timing is left out.
