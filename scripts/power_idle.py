@@ -63,6 +63,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bench", required=True, help="workload bench on the netlist, with the activity harness")
     parser.add_argument("--test", default="+test=workload")
+    parser.add_argument("--plusarg", action="append", default=[], help="a further plusarg of the bench")
     parser.add_argument("--period-ns", default="7.407")
     parser.add_argument("--tool", required=True)
     parser.add_argument("--script", default="scripts/power.tcl")
@@ -83,7 +84,8 @@ def main():
     for path in (args.bench, args.def_file, args.sdc, args.script) + ((args.spef,) if args.spef else ()):
         if not os.path.isfile(path):
             fail(f"missing {path}")
-    bench = [args.bench, args.test, f"+period_ns={args.period_ns}", "+verilator+rand+reset+2", "+verilator+seed+1"]
+    bench = [args.bench, args.test, *args.plusarg, f"+period_ns={args.period_ns}", "+verilator+rand+reset+2",
+             "+verilator+seed+1"]
 
     # the windows, from a plain run of the bench
     log = os.path.join(args.out, "workload.log")

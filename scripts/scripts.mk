@@ -10,9 +10,14 @@ OWN_NETLIST ?= build/pnr/roc_routed.v
 OWN_DEF ?= build/pnr/roc_routed.def
 OWN_CHAINS ?= build/pnr/scan_chains.txt
 OWN_SYNTH_NETLIST ?= build/synth/roc_chip.v
-# the bench whose workload gives the activity, and the RTL of the four-state run
+# the bench whose workload gives the activity, its plusargs, the RTL of the four-state run, and the
+# folder of the gate-level benches
 OWN_TB ?= tb
+OWN_TB_PLUSARGS ?=
 OWN_RTL ?= $(RTL_FILES)
+OWN_TESTS ?= tests
+# options of the clock check, such as the lead window of a level's early macros
+OWN_CLOCK_FLAGS ?=
 # SPEF with CORNER in place of slow, typ or fast; empty means estimated wires
 OWN_SPEF ?= build/pnr/9_finish_CORNER.spef
 OWN_LAYOUT = $(OWN_DEF) $(if $(OWN_SPEF),$(foreach corner,slow typ fast,$(subst CORNER,$(corner),$(OWN_SPEF))))
@@ -59,7 +64,7 @@ $(OWN_DIR)/$(1)/obj/V$(2): $(OWN_GATE_SOURCES) $(3)
 endef
 
 $(eval $(call own_build,scan,scan_shift_tb,tests/scan_shift_tb.sv,--binary))
-$(eval $(call own_build,bist,bist_gate_tb,tests/bist_gate_tb.sv,--binary))
+$(eval $(call own_build,bist,bist_gate_tb,$(OWN_TESTS)/bist_gate_tb.sv,--binary))
 $(eval $(call own_build,power,roc_tb,$(OWN_TB)/roc_tb.sv $(wildcard $(OWN_TB)/*.svh) scripts/activity_main.cpp,\
 	--cc --exe --build --trace-saif --trace-underscore -I$(OWN_TB)))
 
@@ -84,7 +89,8 @@ bist-gate:
 idle-power: $(OWN_LAYOUT)
 	$(call own_bench,$(OWN_DIR)/power/obj/Vroc_tb,idle-power,%)
 	ROC_GRADE=$(OWN_GRADE) $(PYTHON) scripts/power_idle.py --bench $(OWN_DIR)/power/obj/Vroc_tb --tool "$(OPENROAD)" \
-	  --def $(OWN_DEF) --period-ns $(OWN_PERIOD) --sdc $(SDC_FUNC) $(if $(OWN_SPEF),--spef $(subst CORNER,typ,$(OWN_SPEF))) --out $(OWN_DIR)/power
+	  --def $(OWN_DEF) --period-ns $(OWN_PERIOD) --sdc $(SDC_FUNC) $(if $(OWN_SPEF),--spef $(subst CORNER,typ,$(OWN_SPEF))) --out $(OWN_DIR)/power \
+	  $(foreach plusarg,$(OWN_TB_PLUSARGS),--plusarg=$(plusarg))
 
 # RTL and both netlists from unknown states, in four states
 xcheck:
@@ -95,7 +101,7 @@ xcheck:
 
 clock-check: $(OWN_LAYOUT)
 	ROC_GRADE=$(OWN_GRADE) $(PYTHON) scripts/clock_check.py --tool "$(OPENROAD)" --def $(OWN_DEF) \
-	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --out $(OWN_DIR)/clock
+	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --out $(OWN_DIR)/clock $(OWN_CLOCK_FLAGS)
 
 utilization: $(OWN_DEF)
 	$(PYTHON) scripts/utilization.py --def $(OWN_DEF) --limit "$(OWN_UTILIZATION_LIMIT)" --lef $(OWN_LEFS)
