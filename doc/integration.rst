@@ -92,6 +92,55 @@ The constraints are the same files at both grades. ``constraints/roc_func.sdc``,
 The Liberty view of each corner holds the chip's arcs, which do not depend
 on the period, so one view serves both grades with the grade's SDC.
 
+Release 1.4 adds a second product, the long-window derivative ``roc_w12``,
+for a front-end card whose shaper is about twice as slow. It has a fit window
+of 12 samples and 512-word template memories, and it carries the lane drop
+bits as ordinary logic. It has its own layout in the same outline, pad ring,
+pin order and package, so the bond plan and the board are those of the base,
+and it is signed off at both grades. Software tells it from the base by the
+register ID, which reads 0xD1FC (0xD1F0 on the base and the change level).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layout
+     - ``clk`` in func and bist
+     - sign-off configuration
+   * - ``roc_w12``
+     - derivative
+     - 7.407 ns
+     - signoff/roc_w12.toml
+   * - ``roc_w12_150``
+     - derivative
+     - 6.667 ns
+     - signoff/roc_w12_150.toml
+
+The derivative's views, constraints and reports follow the base's names in
+folders of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - derivative (``roc_w12``)
+   * - GDS, DEF, netlist, SPEF, Liberty, LEF
+     - build/w12/views/
+   * - SDC of each mode at 135 MHz and at 150 MHz
+     - build/w12/views/roc_chip_MODE.sdc, build/w12/views/roc_chip_150_MODE.sdc
+   * - timing reports of each mode and corner
+     - build/timing/roc_w12_135/ and roc_w12_150/, excerpts in
+       runs/timing/roc_w12/ and roc_w12_150/
+   * - RTL and testbench
+     - rtl/ and tb/ with the patches of eco/ and then of w12/, written by
+       make into build/w12/src/
+
+The derivative's SDC files are the base's, and its Liberty views carry its
+own arcs. Its four template memories are clocked ahead of the rest of their
+lanes by design (specification, Template read at the grade's clock), which
+the Liberty views and the SPEF already hold, so an integrator's timing of the
+chip as a block needs nothing more.
+
 A receiver written for the base reads the change level's frames unchanged if
 it ignores header bits [19:16]. One that uses them reads bit ``16 + l`` as
 lane ``l`` having dropped at least one hit after the previous header of the
@@ -453,6 +502,25 @@ read back by the BIST port. ``make bist-gate-negative`` repeats the run with a c
 of one hit buffer's model in which one data output bit is stuck at 0, and
 passes only when that run raises ``bist_fail`` with the macro's BIST_FAIL bit
 while the run on the kit's models does not.
+
+Templates of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane of ``roc_w12`` has 512 template words, of which the fit reads the
+384 of window positions 0 to 11. Word ``32 j + p`` holds the charge weight
+(bits [31:16]) and the time weight (bits [15:0]) of position ``j`` and CFD
+phase ``p``. Its low half is written at ``0x1000 + 0x400 l + 2 (32 j + p)``
+and its high half at the next address, low half first, since the high half's
+write stores the whole word. Loading a lane takes 768 SPI writes, 3,072 for
+the chip, about 10.4 ms at 10 MHz SCLK with the shortest gap between frames. Words 384 to 511 may be left as
+they are. Templates are written with readout off, after every BIST run and
+after power-up, since the memories start with unknown contents. A read of
+either half returns the word from the memory, so a loaded template can be
+checked word by word.
+
+The BIST of ``roc_w12`` takes 10,250 core cycles, about 76 us at 135 MHz,
+and tests all 512 words of each template and all 256 of the other six
+macros. BIST_FAIL has the base's bits.
 
 Timing reports
 --------------
