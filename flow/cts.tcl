@@ -72,6 +72,29 @@ if {[$cell findITerm CLK] eq "NULL"} {
 set divider [$cell getName]
 puts "divider $divider"
 
+# A level that sets divided_clock_at_registers has the mux stand at the
+# centre of the registers on its clock. Placement can pull it toward the
+# divider's data loads, and the wire from there to the output registers
+# then hangs on the mux.
+if {$divided_clock_at_registers} {
+  set mux [$block findInst $name]
+  set output [lindex [lmap iterm [$mux getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  $mux setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $mux setPlacementStatus PLACED
+  puts [format "divided clock mux at (%.1f %.1f) for %d registers" [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]] $count]
+}
+
 # The divider's output wire adds to clk_div2's insertion, so the divider
 # stands beside the mux that its clock leaves by. Both are held there once
 # legal, or the repairs move the divider back toward its data loads.
@@ -79,6 +102,18 @@ lassign [centre [$block findInst $name]] x y
 $cell setLocation $x $y
 $cell setPlacementStatus PLACED
 set divided_clock_cells [list $cell [$block findInst $name]]
+
+# With the mux moved, the cell that drives the out_clk pad goes beside the
+# divider as well, so that the forwarded clock leaves from the divider's place
+# and its own wire to the pad stays in its path, as at the base. Left at the
+# pad, it gave out_clk a sharp edge into the pad and a clock 0.2 ns earlier.
+if {$divided_clock_at_registers} {
+  set forward [lindex [lmap iterm [[pad_net out_clk c2p] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  $forward setLocation $x $y
+  $forward setPlacementStatus PLACED
+  lappend divided_clock_cells $forward
+  puts "forwarded clock: [$forward getName] beside the divider"
+}
 set queue [list [[$cell findITerm Q] getNet]]
 set parted 0
 while {[llength $queue] > 0} {
@@ -259,6 +294,56 @@ while {$changed} {
 detailed_placement
 puts "receiver clock cells joined to their fences: $joined"
 
+# The tree builder gives most registers in a fence a leaf buffer of their
+# own, placed and sized for the way round the macro row. Once the leaves
+# stand in the fence, a level that names fence_leaf_master has such siblings
+# of one net share the first of them, made that master.
+if {$fence_leaf_master ne ""} {
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} {
+      continue
+    }
+    dict lappend leaves [list [[[$inst findITerm A] getNet] getName] [[$inst getGroup] getName]] $inst
+  }
+  set removed 0
+  dict for {key siblings} $leaves {
+    set keeper [lindex $siblings 0]
+    replace_cell [get_cells [$keeper getName]] $fence_leaf_master
+    set net [[$keeper findITerm X] getNet]
+    foreach leaf [lrange $siblings 1 end] {
+      set output [[$leaf findITerm X] getNet]
+      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      odb::dbInst_destroy $leaf
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    $keeper setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $keeper setPlacementStatus PLACED
+  }
+  detailed_placement
+  puts "fenced leaves: [dict size $leaves] $fence_leaf_master for $removed buffers taken out"
+}
+
 
 # the constraints again, now on the built tree, and the shift mode, whose
 # divided clock on the divider register the tree builder cannot take
@@ -304,8 +389,13 @@ proc delay_clock_pin {pin sinks scene target} {
 
 set arrivals [clock_arrivals func_slow]
 set earliest [tcl::mathfunc::min {*}[dict values [dict get $arrivals clk]]]
+set divider_target $earliest
+if {$divider_aim eq "lead"} {
+  set latest [tcl::mathfunc::max {*}[dict values [dict get $arrivals clk]]]
+  set divider_target [expr {min($earliest, $latest - $divider_lead + $clock_delay_tolerance)}]
+}
 set divider_clock [get_pins $divider/CLK]
-delay_clock_pin $divider_clock [list $divider_clock] func_slow $earliest
+delay_clock_pin $divider_clock [list $divider_clock] func_slow $divider_target
 set output_registers [get_pins [dict keys [dict get $arrivals clk_div2]]]
 foreach {name pin source} $test_clock_muxes {
   if {$name eq [lindex $divided_clock_pin 0]} {

@@ -20,7 +20,7 @@ puts "on global routes\n[timing_summary]"
 
 repair_static_nets -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
 

@@ -216,6 +216,10 @@ set repair_modes {func shift}
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_skew 0.3
+# Registers in the receivers' fences mostly get a leaf buffer each. The base
+# keeps them; a level that names a master here has the leaves of one net
+# share one buffer of it.
+set fence_leaf_master {}
 # root buffers from the clk pad toward the centre of the core, one a step
 set trunk_master sg13g2_buf_16
 set trunk_buffers 1
@@ -255,12 +259,20 @@ set early_clock_groups {}
 # the mux input behind the clock divider, and the cell that parts its data loads off
 set divided_clock_pin {u_core.u_frame.u_out_mux.u_cell A0}
 set divider_data_buffer sg13g2_buf_1
+# The mux stays where placement put it, at the base beside the output
+# registers. A level whose placement pulls it away sets this to 1, and the mux
+# then stands at the centre of the registers on its clock.
+set divided_clock_at_registers 0
 # delay cells in front of the divider's clock pin and the output mux's test
 # input, longest first, and how far short of the earliest other clk register
 # the registers behind them may stop (ns, slow corner)
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 set clock_delay_tolerance 0.15
 set clock_delay_limit 4
+# The divider aims at the earliest other clk register (earliest), or, where
+# that comes first, at no more than divider_lead ahead of the latest one
+# (lead), the rule of the ECO stage.
+set divider_aim earliest
 # hold into the memories needs more than the uncertainty
 set hold_margin 0.1
 
@@ -274,6 +286,8 @@ set antenna_margin 30
 # Setup reads worse after extraction than on global routes on the long
 # paths from rst_n to the receivers, so the repair keeps more in hand.
 set setup_margin 0.2
+# hold aim of the last repair that sees the fast corner, before the detailed route
+set route_hold_margin $hold_margin
 # Slew and load grow from global routes to extraction by up to 3% on long
 # nets of the receivers, so design rules are held with room (percent).
 set repair_slew_margin 15

@@ -43,3 +43,18 @@ set early_clock_groups {
 }
 # the clock tree's aim for that lead at the slow corner (ns)
 set early_clock_lead {0.8 1.6}
+
+# Placement puts the divided clock's mux in the frame channel, 300 um from
+# the output registers, so it stands at their centre, as at the base.
+set divided_clock_at_registers 1
+# The larger tree puts the earliest clk register later than at the base, and
+# a divider aligned to it takes clk_div2 past its insertion limit. The
+# divider therefore leads the latest clk register by up to 0.55 ns, inside
+# the skew limit of 0.7 ns, in the clock tree stage and the ECO.
+set divider_aim lead
+set divider_lead 0.55
+set fence_leaf_master sg13g2_buf_4
+# The detailed route takes up to 0.1 ns of hold at the fast corner from the
+# receivers' paths into the lanes in shift (0.05 ns at the base), and the
+# ECO sees the slow corner alone, so the global route aims further.
+set route_hold_margin 0.15
