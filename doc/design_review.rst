@@ -536,10 +536,13 @@ grades, and found them right. Its findings:
        on top. Lanes B and D lose 39% of the band between their templates
        and the frame buffers.
      - moderate
-     - Recomputed from the trial synthesis: 68.5% before the layout's
-       buffers, against the floorplan target of 70%. The layout's own figure
-       and its congestion are recorded.
-     - synth-w12-1; the derivative's placement and global route
+     - Recomputed from the trial synthesis and the layout: 67.4% placed and
+       70.0% routed. The base's target of 70% is a standard-cell density of
+       62.2% over the core less the macros; the derivative is held to the
+       same density over its own core less macros, 71.4% of the core. No
+       overflow at global route, and lane B's and D's bands route without
+       markers.
+     - synth-w12-1, w12-place-1, w12-route-1; the own utilization check
    * - The planned size was missing, and 35,000 cells cannot hold when the
        base alone has 47,988.
      - moderate

@@ -995,9 +995,11 @@ rows and two 40 um halos, which leaves about 890 um for two lane bands of about
 200 um and the center band. The merge sorter sits at the center. The two frame
 buffers stand at the east of the center band, one above the other with their
 pins facing each other, and the frame assembler and output port fill the
-channel between them next to the east pads. SPI, registers, BIST, the clock
-root and the reset synchronizers sit at the west next to their pads. Macros
-are placed in R0, MX, MY or R180 only.
+channel between them next to the east pads. The clock root and the reset
+synchronizers sit at the west next to their pads. Placement puts SPI and the
+register file west of the merge sorter in the center band, between their pads
+and the lanes' configuration loads. Macros are placed in R0, MX, MY or R180
+only.
 
 Signals route on Metal1 to Metal5. The core supply is a ring and a mesh on
 TopMetal1 and TopMetal2 fed from the six VDD and six VSS pads. Over the SRAMs,
@@ -1514,7 +1516,13 @@ template macros' clock pins, whose arrival is set by the lead instead. The
 whole spread of ``clk`` with them in it is the lead plus the tree's own skew,
 about 1.5 to 2 ns, and the clock check reports it beside the skew. The
 insertion limit of 3.5 ns holds for every sink. The divider of ``clk_div2``
-is aligned to the earliest ``clk`` register and not to a template macro.
+leads the latest ``clk`` register by at most 0.55 ns, inside the skew limit,
+or is aligned to the earliest ``clk`` register where that is earlier, and
+never to a template macro. Aligned to the earliest register, as at the base,
+it took the divided clock to 3.72 ns with the derivative's larger tree. The
+divided clock's mux stands at the centre of the output registers and the
+forwarded clock's driver beside the divider, so that the wire to the
+``out_clk`` pad lies in the forwarded clock's path, as at the base.
 
 The kit's datasheet of the 512x32 describes a one-cycle access and gives a
 clock to data out of 6.45 ns at the slow corner, within the 6.667 ns period,
@@ -1597,12 +1605,16 @@ placement's spare report lists each group's place. The template gates stand
 at their macros' clock pins, on the macros' pin side.
 
 Utilization
-  Standard cells and macros over the core are 59.1% at the base. The trial
-  synthesis (see Cells of the derivative) adds 301,500 um2 of area to the
-  base's synthesis, 120,900 um2 of it in the taller templates and most of
-  the rest in the window store's 2,880 more flip-flops, which gives about
-  68.5% before the layout's buffers, against the floorplan target of 70%.
-  The layout's own figure is recorded in its run.
+  Standard cells and macros over the core are 59.1% at the base, against the
+  floorplan target of 70%. That target is a standard-cell density of 62.2%
+  over the core less its macros, the room that routing needs between the
+  cells. The derivative is held to the same density over its own core less
+  its macros, which is 71.4% of the core with its 788,640 um2 of macros. The
+  trial synthesis (see Cells of the derivative) adds 301,500 um2 to the
+  base's synthesis, 120,900 um2 of it in the taller templates and most of the
+  rest in the window store's 2,880 more flip-flops. The placed derivative
+  uses 67.4%, and the clock tree, hold cells and repair take the routed chip
+  to about 70% (run w12-route-1).
 
 Cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -58,3 +58,8 @@ set fence_leaf_master sg13g2_buf_4
 # receivers' paths into the lanes in shift (0.05 ns at the base), and the
 # ECO sees the slow corner alone, so the global route aims further.
 set route_hold_margin 0.15
+
+# The base's 70% is a standard-cell density of 62.2% over the core less its
+# macros; the same density over the derivative's core less its taller
+# templates is 71.4% of the core.
+set max_utilization 71.4
