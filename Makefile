@@ -88,6 +88,7 @@ PLACED_NETLIST ?= build/pnr/roc_placed.v
 -include w12/w12.mk
 -include w12/verify.mk
 -include w12/layout.mk
+-include w12/own.mk
 
 place: $(PLACED_DEF)
 
@@ -96,15 +97,19 @@ SIGNOFF_JOBS ?= 4
 # for example --record, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Four levels: the base and the change level, each at the clocks of the mission's grade and of the
-# 150 MHz grade. A level's sign-off folder is build/signoff/ and the name below.
+# Six levels: the base, the change level and the long-window derivative, each at the clocks of the
+# mission's grade and of the 150 MHz grade. A level's sign-off folder is build/signoff/ and the
+# name below.
 CONFIG_150 := signoff/roc_150.toml
 ECO1_CONFIG := signoff/roc_eco1.toml
 ECO1_CONFIG_150 := signoff/roc_eco1_150.toml
-LEVEL_CONFIGS := full:$(CONFIG) full_150:$(CONFIG_150) eco1:$(ECO1_CONFIG) eco1_150:$(ECO1_CONFIG_150)
+W12_CONFIG := signoff/roc_w12.toml
+W12_CONFIG_150 := signoff/roc_w12_150.toml
+LEVEL_CONFIGS := full:$(CONFIG) full_150:$(CONFIG_150) eco1:$(ECO1_CONFIG) eco1_150:$(ECO1_CONFIG_150) \
+	w12:$(W12_CONFIG) w12_150:$(W12_CONFIG_150)
 
 # the design files of the 150 MHz grade: the core clock of constraints/roc_grade.sdc
-GRADE_DESIGNS := build/design_150.json build/eco1/design_150.json
+GRADE_DESIGNS := build/design_150.json build/eco1/design_150.json build/w12/design_150.json
 
 build/design_150.json: design.json constraints/roc_grade.sdc scripts/grade_design.py
 	@mkdir -p $(@D)
@@ -114,41 +119,52 @@ build/eco1/design_150.json: eco/design.json constraints/roc_grade.sdc scripts/gr
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/grade_design.py eco/design.json $@ --grade 150
 
+build/w12/design_150.json: w12/design.json constraints/roc_grade.sdc scripts/grade_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grade_design.py w12/design.json $@ --grade 150
+
 validate: $(CORNER_LIB) $(GRADE_DESIGNS)
 	for level in $(LEVEL_CONFIGS); do signoff validate $${level#*:} || exit 1; done
 
-# every level's constraints on its earliest netlist: the base's placed DEF, the change's synthesis
+# every level's constraints on its earliest netlist: the base's and the derivative's placed DEFs,
+# the change's synthesis
 EARLY_JOBS ?= 2
+W12_PLACED_DEF := $(W12_PNR)/roc_placed.def
 
-early: $(PLACED_DEF) $(CORNER_LIB) $(GRADE_DESIGNS) eco1-synth
+early: $(PLACED_DEF) $(CORNER_LIB) $(GRADE_DESIGNS) eco1-synth w12-place
 	@mkdir -p build/signoff
 	status=0; pids=; \
 	for level in full:$(CONFIG):$(PLACED_DEF) full_150:$(CONFIG_150):$(PLACED_DEF) \
-	    eco1:$(ECO1_CONFIG):$(ECO1_SYNTH_NETLIST) eco1_150:$(ECO1_CONFIG_150):$(ECO1_SYNTH_NETLIST); do \
+	    eco1:$(ECO1_CONFIG):$(ECO1_SYNTH_NETLIST) eco1_150:$(ECO1_CONFIG_150):$(ECO1_SYNTH_NETLIST) \
+	    w12:$(W12_CONFIG):$(W12_PLACED_DEF) w12_150:$(W12_CONFIG_150):$(W12_PLACED_DEF); do \
 	  IFS=: read -r name config input <<< "$$level"; \
 	  signoff run $$config -j $(EARLY_JOBS) --early $$input --out build/signoff/early_$$name \
 	    > build/signoff/early_$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for job in $$pids; do wait $$job || status=1; done; \
-	for level in full full_150 eco1 eco1_150; do tail -3 build/signoff/early_$$level.log; done; \
+	for level in full full_150 eco1 eco1_150 w12 w12_150; do tail -3 build/signoff/early_$$level.log; done; \
 	exit $$status
 
-# Both layouts from a clean checkout: the base to GDS and the hand-off views, then the change on
-# its routed database. The two grades of a layout are signed off side by side, then the project's
-# own checks run on both layouts at both grades.
+# The three layouts from a clean checkout: the base to GDS and the hand-off views, the change on
+# the base's routed database, and the derivative to GDS and views. The six levels are signed off
+# three at a time, the mission's grade of each layout beside each other and then the 150 MHz grade,
+# then the project's own checks run on every layout at both grades.
+W12_SPEFS := $(foreach corner,slow typ fast,$(W12_PNR)/9_finish_$(corner).spef)
+
 signoff: $(CORNER_LIB) $(GRADE_DESIGNS) route gds views $(foreach corner,slow typ fast,build/pnr/9_finish_$(corner).spef) \
-	  eco1-synth eco1-route eco1-gds eco1-views $(foreach corner,slow typ fast,build/eco1/pnr/9_finish_$(corner).spef)
+	  eco1-synth eco1-route eco1-gds eco1-views $(foreach corner,slow typ fast,build/eco1/pnr/9_finish_$(corner).spef) \
+	  w12-synth w12-route w12-gds w12-views w12-spef
 	@mkdir -p build/signoff
 	status=0; \
 	level() { signoff run $$2 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$1 > build/signoff/$$1.log 2>&1; \
 	  echo $$? > build/signoff/$$1.status; }; \
-	for pair in "full full_150" "eco1 eco1_150"; do \
-	  for name in $$pair; do \
+	for round in "full eco1 w12" "full_150 eco1_150 w12_150"; do \
+	  for name in $$round; do \
 	    for entry in $(LEVEL_CONFIGS); do [ "$${entry%%:*}" = "$$name" ] && level $$name $${entry#*:} & done; \
 	  done; \
 	  wait; \
 	done; \
-	for name in full full_150 eco1 eco1_150; do \
+	for name in full full_150 eco1 eco1_150 w12 w12_150; do \
 	  echo "== $$name"; tail -3 build/signoff/$$name.log; test "$$(cat build/signoff/$$name.status)" = 0 || status=1; \
 	done; \
 	own=; \
@@ -158,9 +174,11 @@ signoff: $(CORNER_LIB) $(GRADE_DESIGNS) route gds views $(foreach corner,slow ty
 	    > build/signoff/own$$suffix.log 2>&1 & own="$$own $$!"; \
 	  $(MAKE) --no-print-directory eco1-own-checks OWN_GRADE=$$grade ECO1_OWN_DIR=build/own_eco1$$suffix \
 	    > build/signoff/own_eco1$$suffix.log 2>&1 & own="$$own $$!"; \
+	  $(MAKE) --no-print-directory w12-own-checks OWN_GRADE=$$grade W12_OWN_DIR=build/own_w12$$suffix \
+	    > build/signoff/own_w12$$suffix.log 2>&1 & own="$$own $$!"; \
 	done; \
 	for job in $$own; do wait $$job || status=1; done; \
-	for folder in own own_150 own_eco1 own_eco1_150; do \
+	for folder in own own_150 own_eco1 own_eco1_150 own_w12 own_w12_150; do \
 	  echo "== $$folder"; grep -h '^OWN ' build/$$folder/results.txt || status=1; \
 	done; \
 	exit $$status
@@ -174,7 +192,8 @@ drc-extra: $(CORNER_LIB) gds
 	signoff run build/signoff/roc_extra.toml -j $(SIGNOFF_JOBS) --only drc --out build/signoff/drc_extra
 
 # CI set, each check run on its own so that one failure does not hide the others
-CHECKS := check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-floorplan-negative check-equiv-placed check-early check-hold-mux check-eco1-bench check-eco1-unit check-eco1-units
+CHECKS := check-validate check-cases check-unit check-bench check-bench-negative check-place check-floorplan check-floorplan-negative check-equiv-placed check-early check-hold-mux check-eco1-bench check-eco1-unit check-eco1-units \
+	check-w12-floorplan check-w12-equiv-placed check-w12-bench check-w12-unit
 
 check-validate: validate
 
@@ -207,18 +226,28 @@ check-early: early
 
 check-hold-mux: hold-mux hold-mux-negative
 
-# The bench with its mutants is the longest check, so it runs beside the others.
+# the derivative's placement held to the floorplan and scan targets, with the check seen to fail,
+# and its placed netlist proved equal to its RTL
+check-w12-floorplan: w12-check-floorplan w12-check-floorplan-negative
+
+check-w12-equiv-placed: w12-equiv-placed
+
+# The bench with its mutants is the longest check, so it runs beside the others, and so do the
+# derivative's bench and unit tests, on patched sources and cases written before they start.
 CHECKS_SIDE := check-bench
-CHECKS_MAIN := $(filter-out $(CHECKS_SIDE),$(CHECKS))
+CHECKS_SIDE_W12 := check-w12-bench check-w12-unit
+CHECKS_MAIN := $(filter-out $(CHECKS_SIDE) $(CHECKS_SIDE_W12),$(CHECKS))
 run_check = start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $(1) > build/check/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; tail -15 build/check/$(1).log; fi; \
 	  echo "$$verdict $(1) $$((SECONDS - start)) s" | tee -a build/check/results.txt
 
 check: $(CORNER_LIB)
 	@mkdir -p build/check; : > build/check/results.txt; \
+	$(MAKE) --no-print-directory w12-src w12-cases > build/check/w12-sources.log 2>&1 || tail -15 build/check/w12-sources.log; \
 	( $(foreach name,$(CHECKS_SIDE),$(call run_check,$(name));) ) & side=$$!; \
+	( $(foreach name,$(CHECKS_SIDE_W12),$(call run_check,$(name));) ) & side_w12=$$!; \
 	$(foreach name,$(CHECKS_MAIN),$(call run_check,$(name));) \
-	wait $$side
+	wait $$side $$side_w12
 	@passed=$$(grep -c '^PASS' build/check/results.txt || true); \
 	failed=$$(grep -c '^FAIL' build/check/results.txt || true); \
 	echo "$$passed passed, $$failed failed"; \
