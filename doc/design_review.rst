@@ -567,7 +567,9 @@ grades, and found them right. Its findings:
    * - The BIST duration of 10,260 cycles assumed 20 cycles at the ends; the
        base's figure suggests more.
      - minor
-     - Both documents give 10,250 cycles, measured in RTL simulation.
+     - Both documents give 10,250 cycles from the controller's start, as
+       the RTL has it; the bench counts 10,240 by the base's count of
+       5,120.
      - ``FIGURE bist_cycles`` of the derivative's bench; the gate-level
        BIST run
    * - "Spare groups on the base's grid" could be read as the base's row
@@ -664,6 +666,27 @@ Open weaknesses
        with OCV). The 150 MHz grade of the derivative carries the
        assumption, and the integration notes say so.
      - none run; sign-off timing judges the macro's pins only
+   * - Release 1.4: the derivative's bench leaves four drawn mutants alive
+       (28 of 30 and 18 of 20 caught): receiver B's reset bypass and
+       receiver A's write-pointer synchronizer, as at the base, lane D's CFD
+       lobe register, as in the pending row, and a new one, lane B's
+       infinite key without its ``in_sort`` term. No state was found in
+       which that key shows at the pins: a lane in the sort that is idle and
+       empty cannot later write a hit earlier than one that the other lanes
+       can already send. This was reasoned from the RTL, not proved.
+     - minor
+     - None in the design. A unit test on the lane's key output would see
+       the last one.
+     - sign-off mutants check of ``roc_w12``
+   * - Release 1.4: the derivative's sample count of 4 bits is needed only
+       when a request waits for 8 or more samples of its channel, which
+       happens in test mode. No case brings such a window to the head of the
+       queue, so a 3-bit count would show only through wrong charges of the
+       fit-queue run's hits.
+     - minor
+     - None yet; a test-mode case with nine windows of one lane would
+       reach it.
+     - ``testmode`` run of the derivative's bench
    * - Release 1.2: the four lane drop flags are outside the scan chains.
      - minor
      - They hold 0 through every scan load, so no scan pattern sees an

@@ -300,9 +300,9 @@ Template word ``a = 32 j + p`` holds the weights of window position ``j``
 (0 to 11) and CFD phase ``p`` (0 to 31). Words 384 to 511 (``j`` from 12 to
 15) are stored and read back like the others, and the fit never reads them.
 Staging, refusal during readout, drain or BIST, and the readback of either
-half are as at the base. A run of BIST takes 10,250 core cycles from
-the write to BIST until ``bist_done`` rises, and leaves March data in all 512
-words of every template.
+half are as at the base. A run of BIST takes 10,250 core cycles from its
+start until ``bist_done`` rises, against 5,130 at the base, and leaves March
+data in all 512 words of every template.
 
 Contention and ordering
 -----------------------

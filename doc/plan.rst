@@ -1403,8 +1403,9 @@ synchronizer moves each read by at most one cycle, so seven new samples of a
 channel take at least ``floor(7 x 13.5) - 1 = 93`` cycles (103 at 150 MHz).
 In 86 cycles a channel therefore gets at most 6 new samples, and the eighth
 window's oldest sample sits at position ``W - 1 + 6 = 17``, the last of 18.
-The base's depth of ``W + 3`` would lose the sixth to eighth windows of such a
-burst at W = 12. Each channel's sample count has 4 bits, because in test mode
+The base's depth of ``W + 3`` would lose the seventh and eighth windows of
+such a burst at W = 12, which the bench's burst case and the burst unit test
+show with a store of 15. Each channel's sample count has 4 bits, because in test mode
 a request can wait ``8 W + 3 = 99`` cycles, 13 samples of its channel, and a
 3-bit count would wrap and fit the window from the wrong samples instead of
 dropping it.
@@ -1451,9 +1452,9 @@ upper half. Each March element still visits every word of every macro once,
 in its order: an ascending element runs 0 to 255 on a 256-word macro and then
 waits, a descending one waits and then runs 255 to 0. The run takes
 ``2 x 10 x 512 = 10,240`` operation cycles and 10 cycles at the ends, 10,250
-cycles from the start to ``bist_done`` in RTL simulation, within the bound of
-40,000. BIST_FAIL
-keeps one bit per macro in the base's order, bits [3:0] for the four
+cycles from the controller's start to ``bist_done``. The bench counts 10,240
+cycles by the count that gave the base's 5,120, within the bound of 40,000.
+BIST_FAIL keeps one bit per macro in the base's order, bits [3:0] for the four
 templates. The rule on A_MEN and A_BIST_MEN around a change of A_BIST_EN, the
 forced clock gates and the clearing of pointers at the end are as at the
 base.
