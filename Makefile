@@ -82,6 +82,7 @@ PLACED_NETLIST ?= build/pnr/roc_placed.v
 -include tb/tb.mk
 -include tests/tests.mk
 -include scripts/scripts.mk
+-include scripts/sram_cycle.mk
 -include eco/eco.mk
 -include eco/layout.mk
 -include eco/verify.mk

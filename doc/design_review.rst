@@ -502,9 +502,10 @@ grades, and found them right. Its findings:
        grade that rests on the datasheet. Two 256x32 macros a lane, each
        read every other cycle, would need a two-cycle path, which the
        derivative rules out.
-     - sign-off timing of ``roc_w12_150`` (pulse width and the paths in and
-       out of the macro); a transistor-level run of back-to-back reads was
-       not made (see Open weaknesses)
+     - sram-cycle-1: back-to-back reads of the kit's schematic netlist of
+       the macro at the slow corner at 6.667 and 7.407 ns, every word right
+       and A_DOUT steady from 0.75 to 1.6 ns after the next edge; sign-off
+       timing of ``roc_w12_150``
    * - A lead window of 0.9 to 2.0 ns breaks the setup of the paths into the
        template's pins: with the base's +1.45 ns and 0.1 ns of OCV on the
        unshared clock path, a lead of 1.45 ns leaves -0.1 ns and 2.0 ns
@@ -660,12 +661,15 @@ Open weaknesses
        slow corner rests on the kit's datasheet (a one-cycle access, 6.45 ns
        clock to data out) and not on a check, since the kit gives no
        minimum cycle time. A transistor-level run of back-to-back reads on
-       the macro's netlist, about 110,000 transistors, was not made.
+       the kit's schematic netlist (run sram-cycle-1) passed at both periods,
+       but without wire parasitics, and its clock to data out is 4.9 to
+       5.1 ns against the Liberty's 6.4 ns.
      - moderate
      - The 135 MHz grade does not depend on it (7.407 ns against 6.77 ns
        with OCV). The 150 MHz grade of the derivative carries the
        assumption, and the integration notes say so.
-     - none run; sign-off timing judges the macro's pins only
+     - sram-cycle-1 (``make sram-cycle``, about an hour a period, outside
+       CI); sign-off timing judges the macro's pins only
    * - Release 1.4: the derivative's bench leaves four drawn mutants alive
        (28 of 30 and 18 of 20 caught): receiver B's reset bypass and
        receiver A's write-pointer synchronizer, as at the base, lane D's CFD

@@ -1529,9 +1529,13 @@ The kit's datasheet of the 512x32 describes a one-cycle access and gives a
 clock to data out of 6.45 ns at the slow corner, within the 6.667 ns period,
 and a minimum clock pulse width, but no minimum cycle time, and its Liberty
 has no minimum period. The timing checks can therefore judge only the paths
-into and out of the macro. That the macro cycles at 6.667 ns at the slow
-corner rests on the datasheet, and is listed as an unverified assumption of
-the 150 MHz grade.
+into and out of the macro. A transistor-level run of the kit's schematic
+netlist of the macro at the slow corner (run sram-cycle-1) gave the right word
+on every back-to-back read at 6.667 ns, with A_DOUT steady over the whole
+capture window, but that netlist has no wire parasitics, and its clock to
+data out is 4.9 to 5.1 ns against the Liberty's 6.4 ns. That the macro cycles
+at 6.667 ns with its wires rests on the datasheet and that run, and is listed
+as an assumption of the 150 MHz grade.
 
 Paths that grow with W
 ~~~~~~~~~~~~~~~~~~~~~~
