@@ -366,6 +366,7 @@ proc delay_clock_pin {pin sinks scene target} {
   set arrival [tcl::mathfunc::min {*}[lmap sink $sinks {clock_midpoint $scene $sink}]]
   puts [format "%s: %.3f ns in %s, target %.3f ns" $name $arrival $scene $target]
   set count 0
+  set delays {}
   while {$arrival < $target - $::clock_delay_tolerance} {
     if {$count == $::clock_delay_limit} {
       error "$name still at $arrival ns after $count delay cells"
@@ -383,8 +384,10 @@ proc delay_clock_pin {pin sinks scene target} {
     }
     set_dont_touch $delay
     incr count
+    lappend delays $delay
     puts [format "  %s %s, %.3f ns" [get_name $delay] [lindex $masters 0] $arrival]
   }
+  return $delays
 }
 
 set arrivals [clock_arrivals func_slow]
@@ -400,6 +403,31 @@ set output_registers [get_pins [dict keys [dict get $arrivals clk_div2]]]
 foreach {name pin source} $test_clock_muxes {
   if {$name eq [lindex $divided_clock_pin 0]} {
     delay_clock_pin [get_pins $name/$pin] $output_registers shift_slow $earliest
+  }
+}
+
+# In shift the trunk clocks the registers behind a test clock mux well ahead
+# of the lanes. A level that lists the mux in test_clock_delays has delay
+# cells put in front of its test input until the earliest of those registers
+# stays no more than test_clock_lead ahead of the latest clk register. The
+# delay cells join the mux's fence.
+set latest [tcl::mathfunc::max {*}[dict values [dict get $arrivals clk]]]
+foreach {name pin source} $test_clock_muxes {
+  if {$name ni $test_clock_delays} {
+    continue
+  }
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  sta::with_output_to_variable text [list report_arrival -scene func_slow $output]
+  if {![regexp {\((\S+) \^\) r} $text -> clock] || ![dict exists $arrivals $clock]} {
+    error "no registers behind $name in func_slow"
+  }
+  set delays [delay_clock_pin [get_pins $name/$pin] [get_pins [dict keys [dict get $arrivals $clock]]] \
+    shift_slow [expr {$latest - $test_clock_lead + $clock_delay_tolerance}]]
+  set group [[$block findInst $name] getGroup]
+  foreach delay $delays {
+    if {$group ne "NULL"} {
+      $group addInst [$block findInst [get_name $delay]]
+    }
   }
 }
 

@@ -98,11 +98,23 @@ while {1} {
 }
 repair_static_nets -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # Only ends that miss are taken on, with moves of a few cells each, so that
-# the routes stay as they are elsewhere.
+# the routes stay as they are elsewhere. A level that sets eco_buffering has
+# ends that still miss after that buffered as well. That repair aims at zero
+# slack, not at the margin, because on the derivative it also sped up the
+# rst_n paths to the receivers, which met their bound, and broke their hold
+# in shift at the fast corner, which this stage does not time.
 set worst [tcl::mathfunc::min {*}[lmap scene [get_scenes] {sta::worst_slack_scene $scene max}]]
 if {$worst < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_buffer_removal \
     -skip_cell_moves -skip_placing_again
+  if {$eco_buffering} {
+    set worst [tcl::mathfunc::min {*}[lmap scene [get_scenes] {sta::worst_slack_scene $scene max}]]
+    if {$worst < 0} {
+      puts [format "after the few-cells repair %.3f ns" [expr {$worst * 1e9}]]
+      repair_timing -setup -setup_margin 0 -skip_size_down -skip_buffer_removal \
+        -skip_cell_moves -skip_placing_again
+    }
+  }
 }
 detailed_placement
 check_placement

@@ -247,6 +247,12 @@ set test_clock_muxes {
   u_core.u_clkrst.u_adc_mux_3.u_cell A1 trunk
   u_core.u_frame.u_out_mux.u_cell A1 u_core.u_clkrst.u_back_gate.u_cell
 }
+# Test clock muxes whose registers are held back in shift by delay cells in
+# front of the test input, and how far the earliest of those registers may
+# then lead the latest clk register (ns, slow corner, on the clock tree
+# stage's estimate). The base delays none.
+set test_clock_delays {}
+set test_clock_lead 0.4
 # Root gates that lead the tree by design, their clock input and the root
 # gate whose clock input they take after the tree. The tree builder balances
 # every branch behind a gate against the rest, so their input is taken off
@@ -304,6 +310,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # slow corner (flow.mk scales the SPEF of each corner the same way)
 set eco_cap_scale 1.12
 set eco_setup_margin 0.1
+# The base's ECO only sizes a few cells an end. A level that sets this also
+# buffers the ends that still miss after that.
+set eco_buffering 0
 # the divider's lead on the latest clk register after the eco, inside the clk
 # skew limit of 0.7 ns, and the shortest cell a delay cell may become
 set divider_lead 0.45

@@ -54,10 +54,28 @@ set divided_clock_at_registers 1
 set divider_aim lead
 set divider_lead 0.55
 set fence_leaf_master sg13g2_buf_4
+# In shift the receivers' write sides take clk from the end of the trunk and
+# came out 0.75 ns ahead of lane D's latest register (w12-route-1). From the
+# tree's estimate to the routed chip they came up to 0.10 ns earlier and the
+# latest register 0.13 ns later, so delay cells hold each write side within
+# the default 0.4 ns of the latest register at the tree. The output
+# registers, aimed at the earliest functional register, are then the
+# earliest sinks in shift (0.65 ns), so they are held the same way.
+set test_clock_delays {
+  u_core.u_clkrst.u_adc_mux_0.u_cell
+  u_core.u_clkrst.u_adc_mux_1.u_cell
+  u_core.u_clkrst.u_adc_mux_2.u_cell
+  u_core.u_clkrst.u_adc_mux_3.u_cell
+  u_core.u_frame.u_out_mux.u_cell
+}
 # The detailed route takes up to 0.1 ns of hold at the fast corner from the
 # receivers' paths into the lanes in shift (0.05 ns at the base), and the
 # ECO sees the slow corner alone, so the global route aims further.
 set route_hold_margin 0.15
+# Weak gates on long nets of the register file's read mux and the frame
+# unit's CRC chain extract up to 1.4 ns slower than on global routes, past
+# what sizing a few cells mends, so the ECO may buffer them.
+set eco_buffering 1
 
 # The base's 70% is a standard-cell density of 62.2% over the core less its
 # macros; the same density over the derivative's core less its taller
