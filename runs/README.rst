@@ -344,9 +344,48 @@ before the clock tree use ideal clocks.
      - 0
      - 0 markers
      - 1,237,232; SIGNOFF PASS on all four levels
+   * - synth-w12-1
+     - f9fa495
+     - synthesis of the derivative, W = 12
+     - -0.46 (estimate)
+     -
+     -
+     -
+     -
+     - 54,923 cells by unit
+   * - w12-place-1
+     - 9b37c61
+     - the derivative routed, first run
+     - -0.441 (150)
+     - -4.286
+     - +0.205
+     - 0
+     - 0 markers
+     - 70.6% utilization
+   * - w12-route-1
+     - 0fabd5a
+     - the derivative routed at 6.667 ns
+     - +0.132 (150), +0.694 (135)
+     - 0.00
+     - +0.067 (shift)
+     - 0
+     - 0 markers
+     - 70.0% utilization
+   * - w12-route-2
+     - 25915bc
+     - the derivative routed, shift skew closed, own checks
+     - +0.168 (150), +0.620 (135)
+     - 0.00
+     - +0.058 (shift)
+     - 0
+     - 0 markers
+     - 70.0% utilization
 
 ci-15.rst records why the CI of af89902 failed and the CI run of ea6687c
-that passed after the fix.
+that passed after the fix, and ci-17.rst the first CI with the derivative's
+checks. sram-cycle-1.rst is a transistor-level run of the 512x32 template
+memory's back-to-back reads at the slow corner, and w12-place-1.png the
+derivative's first placement.
 
 runs/timing/ holds excerpts of the timing reports of every level at both
 grades (``make timing-excerpts-all RUN=NAME``; the run is named in each
