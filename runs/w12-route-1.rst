@@ -1,5 +1,5 @@
 w12-route-1: routed layout of the derivative at 6.667 ns
-=======================================================
+========================================================
 
 The layout of ``roc_w12`` on commit 7e881b1 with the flow changes in the
 working tree, from the netlist that takes the pedestal off in the second
