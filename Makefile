@@ -154,7 +154,7 @@ W12_SPEFS := $(foreach corner,slow typ fast,$(W12_PNR)/9_finish_$(corner).spef)
 
 signoff: $(CORNER_LIB) $(GRADE_DESIGNS) route gds views $(foreach corner,slow typ fast,build/pnr/9_finish_$(corner).spef) \
 	  eco1-synth eco1-route eco1-gds eco1-views $(foreach corner,slow typ fast,build/eco1/pnr/9_finish_$(corner).spef) \
-	  w12-synth w12-route w12-gds w12-views w12-spef
+	  w12-synth w12-route w12-gds w12-views w12-spef w12-cases
 	@mkdir -p build/signoff
 	status=0; \
 	level() { signoff run $$2 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$1 > build/signoff/$$1.log 2>&1; \

@@ -78,18 +78,18 @@
     ],
     "seconds": 120,
     "plusargs": [
-      "+test=workload +cases=build/w12/cases",
-      "+test=saturate +cases=build/w12/cases",
-      "+test=bist +cases=build/w12/cases",
-      "+test=resets +cases=build/w12/cases",
-      "+test=spi +cases=build/w12/cases",
-      "+test=phases +cases=build/w12/cases",
-      "+test=stopclk +cases=build/w12/cases",
-      "+test=wrap +cases=build/w12/cases",
-      "+test=disable +cases=build/w12/cases",
-      "+test=cfd +cases=build/w12/cases",
-      "+test=sparse +cases=build/w12/cases",
-      "+test=testmode +cases=build/w12/cases"
+      "+test=workload",
+      "+test=saturate",
+      "+test=bist",
+      "+test=resets",
+      "+test=spi",
+      "+test=phases",
+      "+test=stopclk",
+      "+test=wrap",
+      "+test=disable",
+      "+test=cfd",
+      "+test=sparse",
+      "+test=testmode"
     ]
   },
   "spec": "doc/plan.rst",
