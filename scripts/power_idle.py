@@ -76,6 +76,9 @@ def main():
     parser.add_argument("--limit", type=float, default=15.0, help="percent")
     parser.add_argument("--idle-ns", nargs=2, type=int, help="idle window in place of the bench's")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--start", choices=("random", "ones"), default="random",
+                        help="state before reset: random (seed 1), or all ones, from which every reset synchronizer "
+                             "falls at the first edge and the edge-triggered reset reaches every register")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -84,8 +87,8 @@ def main():
     for path in (args.bench, args.def_file, args.sdc, args.script) + ((args.spef,) if args.spef else ()):
         if not os.path.isfile(path):
             fail(f"missing {path}")
-    bench = [args.bench, args.test, *args.plusarg, f"+period_ns={args.period_ns}", "+verilator+rand+reset+2",
-             "+verilator+seed+1"]
+    start = ["+verilator+rand+reset+2", "+verilator+seed+1"] if args.start == "random" else ["+verilator+rand+reset+1"]
+    bench = [args.bench, args.test, *args.plusarg, f"+period_ns={args.period_ns}", *start]
 
     # the windows, from a plain run of the bench
     log = os.path.join(args.out, "workload.log")

@@ -4,6 +4,8 @@ OWN_GRADE ?= 135
 OWN_PERIOD = $(shell echo 'source constraints/roc_grade.sdc; puts $$core_period' | ROC_GRADE=$(OWN_GRADE) tclsh)
 OWN_THREADS ?= 4
 OWN_SEED ?= 1
+# state of the idle-power run before reset: random (seed 1) or ones
+OWN_POWER_START ?= random
 
 # layout under test: the routed one, with its extracted parasitics at each corner
 OWN_NETLIST ?= build/pnr/roc_routed.v
@@ -90,7 +92,7 @@ idle-power: $(OWN_LAYOUT)
 	$(call own_bench,$(OWN_DIR)/power/obj/Vroc_tb,idle-power,%)
 	ROC_GRADE=$(OWN_GRADE) $(PYTHON) scripts/power_idle.py --bench $(OWN_DIR)/power/obj/Vroc_tb --tool "$(OPENROAD)" \
 	  --def $(OWN_DEF) --period-ns $(OWN_PERIOD) --sdc $(SDC_FUNC) $(if $(OWN_SPEF),--spef $(subst CORNER,typ,$(OWN_SPEF))) --out $(OWN_DIR)/power \
-	  $(foreach plusarg,$(OWN_TB_PLUSARGS),--plusarg=$(plusarg))
+	  --start $(OWN_POWER_START) $(foreach plusarg,$(OWN_TB_PLUSARGS),--plusarg=$(plusarg))
 
 # RTL and both netlists from unknown states, in four states
 xcheck:
@@ -245,10 +247,12 @@ pad-list-negative:
 TIMING_EXCERPTS ?= runs/timing/roc
 
 # Every level at both grades. The change level's database is read where it stands, so -o keeps
-# make from building the base's stages in its folder.
+# make from building the base's stages in its folder; the derivative's reports come from its own
+# layout make.
 ECO1_TIMING_INPUTS := $(addprefix build/eco1/pnr/,9_finish.odb roc_routed.def 9_finish.spef 9_finish_slow.spef 9_finish_fast.spef)
 
-timing-excerpts-all: route eco1-route $(foreach corner,slow fast,build/pnr/9_finish_$(corner).spef build/eco1/pnr/9_finish_$(corner).spef)
+timing-excerpts-all: route eco1-route $(foreach corner,slow fast,build/pnr/9_finish_$(corner).spef build/eco1/pnr/9_finish_$(corner).spef) \
+	  w12-spef
 	@test -n "$(RUN)" || { echo "RUN names the run of these reports, for example RUN=signoff-3"; exit 1; }
 	rm -f runs/timing/*.txt
 	for grade in 135 150; do \
@@ -257,6 +261,8 @@ timing-excerpts-all: route eco1-route $(foreach corner,slow fast,build/pnr/9_fin
 	    TIMING_EXCERPTS=runs/timing/roc$$suffix || exit 1; \
 	  $(MAKE) --no-print-directory timing-excerpts RUN=$(RUN) GRADE=$$grade TIMING_DIR=build/timing/roc_eco1_$$grade \
 	    TIMING_EXCERPTS=runs/timing/roc_eco1$$suffix PNR_DIR=build/eco1/pnr $(addprefix -o ,$(ECO1_TIMING_INPUTS)) || exit 1; \
+	  $(W12_LAYOUT) timing-excerpts RUN=$(RUN) GRADE=$$grade TIMING_DIR=build/timing/roc_w12_$$grade \
+	    TIMING_EXCERPTS=runs/timing/roc_w12$$suffix || exit 1; \
 	done
 
 timing-excerpts: timing-reports
