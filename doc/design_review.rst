@@ -691,6 +691,27 @@ Open weaknesses
      - None yet; a test-mode case with nine windows of one lane would
        reach it.
      - ``testmode`` run of the derivative's bench
+   * - Release 1.4: in a two-state simulation from a random start, a
+       reset synchronizer whose output starts low gives its registers no
+       reset edge, and registers behind a clock gate that is closed in reset
+       (the lane and receiver read sides) keep their random state, where
+       silicon's level reset clears them. The derivative's bench at
+       6.667 ns then puts lane D a frame off on the synthesized netlist from
+       seed 1, and on the RTL from seed 15 of 24, and leaves lane A out of
+       the first frame from RTL seed 18. Seeds 7, 19, 21 and 24 of 24 also
+       find the output port not idle in reset, on the base's RTL as on the
+       derivative's, since the output registers' divided clock does not run
+       in reset. With every clock gate forced open in reset, RTL seeds 15 and
+       18 pass. The base's RTL put no lane a frame off in the same 24 seeds.
+     - minor
+     - None in the design: silicon's reset is a level and clears these
+       registers. The derivative's own idle-power run starts from all ones,
+       from which every synchronizer falls at the first edge; its bench
+       passes there on RTL and on the synthesized netlist at 6.667 ns. The
+       sign-off gatesim check runs its own random starts and judges them.
+     - seeds 1 to 24 of the workload run on the derivative's and the base's
+       RTL, and seeds 1 to 6 and all ones on the derivative's synthesized
+       netlist, at 6.667 ns, with Verilator's random initial values
    * - Release 1.2: the four lane drop flags are outside the scan chains.
      - minor
      - They hold 0 through every scan load, so no scan pattern sees an
