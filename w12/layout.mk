@@ -24,3 +24,13 @@ $(addprefix w12-,$(W12_LAYOUT_TARGETS)): w12-%: w12-synth
 w12-spef: w12-synth
 	+$(W12_LAYOUT) $(W12_PNR)/roc_routed.def $(W12_PNR)/roc_routed.v \
 	  $(foreach corner,slow typ fast,$(W12_PNR)/9_finish_$(corner).spef)
+
+# The derivative's routed layout for the run records, alone and beside the base's (base on the left).
+w12-routed-picture: w12-spef
+	+$(W12_LAYOUT) $(W12_PNR)/9_finish.png
+	+$(MAKE) --no-print-directory build/pnr/9_finish.png
+	convert $(W12_PNR)/9_finish.png -resize 640x -colors 64 runs/w12-routed.png
+	convert build/pnr/9_finish.png $(W12_PNR)/9_finish.png -resize 640x -bordercolor white -border 8 +append \
+	  -colors 64 runs/base-w12-routed.png
+
+.PHONY: w12-routed-picture
