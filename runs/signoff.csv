@@ -79,3 +79,43 @@ roc_eco1_150,setup_slack_ns,0.207591
 roc_eco1_150,synth_cells,49674
 roc_eco1_150,timed_endpoints,116711
 roc_eco1_150,wire_length_um,3.98887e+06
+roc_w12,bench_bist_cycles,10240
+roc_w12,bench_cycles_per_hit,8
+roc_w12,bench_frame_cycles_per_hit,8.033
+roc_w12,bench_idle_end_ns,1.39689e+06
+roc_w12,bench_idle_start_ns,1.37689e+06
+roc_w12,bench_load_end_ns,1.3587e+06
+roc_w12,bench_load_start_ns,1.2182e+06
+roc_w12,cell_area_um2,1.46755e+06
+roc_w12,core_area_um2,3.22163e+06
+roc_w12,die_area_um2,6.37563e+06
+roc_w12,excepted_endpoints,992
+roc_w12,exceptions,13
+roc_w12,hold_slack_ns,0.053995
+roc_w12,max_delays_ns,23
+roc_w12,period_ns,7.407
+roc_w12,power_mw,59.0384
+roc_w12,setup_slack_ns,0.620767
+roc_w12,synth_cells,56163
+roc_w12,timed_endpoints,146955
+roc_w12,wire_length_um,4.09381e+06
+roc_w12_150,bench_bist_cycles,10239
+roc_w12_150,bench_cycles_per_hit,8
+roc_w12_150,bench_frame_cycles_per_hit,8.033
+roc_w12_150,bench_idle_end_ns,1.39684e+06
+roc_w12_150,bench_idle_start_ns,1.37684e+06
+roc_w12_150,bench_load_end_ns,1.35868e+06
+roc_w12_150,bench_load_start_ns,1.21818e+06
+roc_w12_150,cell_area_um2,1.46755e+06
+roc_w12_150,core_area_um2,3.22163e+06
+roc_w12_150,die_area_um2,6.37563e+06
+roc_w12_150,excepted_endpoints,992
+roc_w12_150,exceptions,13
+roc_w12_150,hold_slack_ns,0.053995
+roc_w12_150,max_delays_ns,22.2
+roc_w12_150,period_ns,6.667
+roc_w12_150,power_mw,64.5259
+roc_w12_150,setup_slack_ns,0.1689
+roc_w12_150,synth_cells,56163
+roc_w12_150,timed_endpoints,146955
+roc_w12_150,wire_length_um,4.09381e+06
