@@ -380,10 +380,37 @@ before the clock tree use ideal clocks.
      - 0
      - 0 markers
      - 70.0% utilization
+   * - signoff-14
+     - 7c4e6c9
+     - release run, ``make signoff``, three layouts, six levels, own checks
+     - +0.634 (135), +0.230 (150); derivative +0.621 (135)
+     - 0.00
+     - +0.045; derivative +0.054
+     - 0
+     - 0 markers
+     - 1,237,232 and 1,467,554; four released levels PASS, ``roc_w12`` fails the record check alone; 36 own checks pass
+   * - rec-w12
+     - 71a4551
+     - the derivative's recorded figures (``--record``)
+     - +0.621 (135), +0.169 (150)
+     - 0.00
+     - +0.054
+     -
+     -
+     - 1,467,554; runs/signoff.csv rows
+   * - signoff-15
+     - 71a4551
+     - the derivative's two levels, release bars
+     - +0.621 (135), +0.169 (150)
+     - 0.00
+     - +0.054
+     - 0
+     - 0 markers
+     - running when recorded
 
 ci-15.rst records why the CI of af89902 failed and the CI run of ea6687c
-that passed after the fix, and ci-17.rst the first CI with the derivative's
-checks. sram-cycle-1.rst is a transistor-level run of the 512x32 template
+that passed after the fix, ci-17.rst the first CI with the derivative's
+checks, and ci-18.rst the CI of the release's harness and recipe fixes. sram-cycle-1.rst is a transistor-level run of the 512x32 template
 memory's back-to-back reads at the slow corner, and w12-place-1.png the
 derivative's first placement.
 
@@ -391,8 +418,12 @@ runs/timing/ holds excerpts of the timing reports of every level at both
 grades (``make timing-excerpts-all RUN=NAME``; the run is named in each
 file), from the hand-off extraction, which equals sign-off's; those of
 signoff-12 were written from the working build, whose routed DEFs and
-extraction equal the release run's. runs/routed.png is made by ``make routed-picture`` from
-the routed base layout of grade-2. release-1.1.rst compares release 1.1 with
+extraction equal the release run's; the derivative's were written from
+the release run's build. runs/routed.png is made by ``make routed-picture`` from
+the routed base layout of grade-2, and runs/w12-routed.png and
+runs/base-w12-routed.png (the base on the left, the derivative on the right)
+by ``make w12-routed-picture`` from the release run's layouts. release-1.1.rst compares release 1.1 with
 release 1.0, figure by figure, each with its run, release-1.2.rst
-release 1.2's two levels with release 1.1, and release-1.3.rst release 1.3's
-four levels with release 1.2.
+release 1.2's two levels with release 1.1, release-1.3.rst release 1.3's
+four levels with release 1.2, and release-1.4.rst the derivative with the
+base.
