@@ -708,7 +708,9 @@ Open weaknesses
        registers. The derivative's own idle-power run starts from all ones,
        from which every synchronizer falls at the first edge; its bench
        passes there on RTL and on the synthesized netlist at 6.667 ns. The
-       sign-off gatesim check runs its own random starts and judges them.
+       sign-off gatesim check runs its own random starts (seeds 1 to 3 and
+       all ones, on both netlists), and passed them for ``roc_w12`` in
+       signoff-14 and for the workload of ``roc_w12_150``.
      - seeds 1 to 24 of the workload run on the derivative's and the base's
        RTL, and seeds 1 to 6 and all ones on the derivative's synthesized
        netlist, at 6.667 ns, with Verilator's random initial values
