@@ -406,7 +406,7 @@ before the clock tree use ideal clocks.
      - +0.054
      - 0
      - 0 markers
-     - running when recorded
+     - 25 and 26 checks passed, gatesim, mutants and rtl not ended
 
 ci-15.rst records why the CI of af89902 failed and the CI run of ea6687c
 that passed after the fix, ci-17.rst the first CI with the derivative's

@@ -56,7 +56,14 @@ signoff-15
 
 ``signoff run signoff/roc_w12.toml -j 3 --release`` and the same for
 ``roc_w12_150``, side by side from a clean checkout of 71a4551 on signoff-14's
-build, started at 02:53. They had not ended when this record was written.
+build, started at 02:53, three jobs each beside the second round and the own
+checks. By 05:22 ``roc_w12`` had passed 25 checks and ``roc_w12_150`` 26,
+every check that had ended, with the same figures as signoff-14's
+``roc_w12`` and rec-w12 (at 150 MHz: IR drop 0.63%, DRC and LVS clean, RTL
+equivalence and coverage passed). Their gatesim and mutants checks,
+and at 135 MHz the RTL equivalence, had not ended when the release had to be
+handed in, and the runs end with it. The derivative's levels are therefore
+not yet signed off under the release bars.
 
 Own checks
 ----------
