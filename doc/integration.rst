@@ -307,9 +307,13 @@ register to its pin to 10.0 ns, both without the clock insertion delay, which
 is nearly the same at both registers. ``spi_miso`` is therefore valid at most
 7.0 + 3 x 7.407 + 10.0 = 39.2 ns after the falling SCLK edge, or 6.2 + 3 x 6.667 + 10.0 = 36.2 ns at
 150 MHz, where the bound is 6.2 ns. At 10 MHz this leaves at least 10.8 ns of the 50 ns low
-phase to the board and to the master's input setup. ``spi_miso`` is low while
-``spi_cs_n`` is high. ``spi_cs_n`` must stay high for at least two SCLK
-periods between frames.
+phase to the board and to the master's input setup. ``spi_miso`` is low by the
+third rising edge of ``clk`` after a rise of ``spi_cs_n`` has reached the
+synchronizer, and stays low while ``spi_cs_n`` is high. ``spi_cs_n`` passes
+the same synchronizer as ``spi_sclk``, so it must fall at least one core
+period before the first rising SCLK edge of a frame and rise at least one core
+period after its last one. It must stay high for at least two SCLK periods
+between frames.
 
 ``bist_done`` and ``bist_fail`` are read by the board as levels. They are
 bounded to 10.0 ns from their registers to their pins and have no timing

@@ -29,7 +29,7 @@ Ports
    * - ``spi_miso``
      - out
      - west
-     - SPI data out, low while ``spi_cs_n`` is high
+     - SPI data out, low while ``spi_cs_n`` is high (see SPI)
    * - ``scan_en``
      - in
      - west
@@ -97,8 +97,9 @@ Resets
 ``rst_n`` is released in each domain by its synchronizer. No port accepts a
 transfer while the logic behind it is in reset: an SPI frame must start (fall
 of ``spi_cs_n``) at least 20 core cycles after ``rst_n`` rises, and ADC words
-are ignored while readout is off. A frame that starts earlier is ignored
-entirely. The first SPI frame at that time is served normally. After an
+are ignored while readout is off. A frame that starts less than 16 core
+cycles after ``rst_n`` rises is ignored entirely, and one that starts 16 to 20
+cycles after it is either ignored entirely or served whole. After an
 RX_RESET bit is cleared the receiver accepts words at once.
 
 SPI
@@ -121,8 +122,16 @@ periods between frames.
      - 0, address[14:0], 8 turnaround bits, data[15:0] on ``spi_miso``: 40 bits
 
 A write takes effect between 3 and 6 core cycles after the 32nd rising SCLK
-edge. A frame that ends early is ignored. Bits after the 32nd (write) or 40th
-(read) are ignored. ``spi_miso`` is low outside the data bits of a read.
+edge. A write frame that ends early is ignored. A read is made at the 16th
+rising SCLK edge, so a refused template read counts in REFUSED even if its
+frame then ends early. Bits after the 32nd (write) or 40th (read) are ignored.
+``spi_miso`` is low outside the data bits of a read. When ``spi_cs_n`` rises,
+``spi_miso`` is low by the third rising edge of ``clk`` after the rise has
+reached the synchronizer, and stays low while ``spi_cs_n`` is high.
+
+``spi_cs_n`` must fall at least one core period before the first rising SCLK
+edge of a frame and rise at least one core period after its last one. It
+passes the same synchronizer as ``spi_sclk``, as ``spi_mosi`` does.
 
 Registers
 ---------
@@ -130,7 +139,9 @@ Registers
 Registers are 16 bits. Bits not listed read as 0 and are not stored.
 Configuration registers (marked cfg) accept a write only while readout is off,
 ``busy`` is low and BIST is not running. A refused write changes nothing and
-adds one to REFUSED.
+adds one to REFUSED. A write to a read-only register or to an address that is
+not listed changes nothing and is not counted in REFUSED. A read of BIST
+returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +191,8 @@ adds one to REFUSED.
      - ro
      - 0
      - [0] readout on, [1] busy, [2] BIST running, [3] BIST done,
-       [4] BIST fail, [11:8] lanes in the sort, [15:12] lanes timed out
+       [4] BIST fail, [11:8] lanes in the sort, [15:12] lanes timed out in
+       the current run, cleared when ``busy`` falls
    * - 0x0009
      - BIST_FAIL
      - ro
@@ -188,9 +200,10 @@ adds one to REFUSED.
      - [9:0] fail bit of each macro (see below)
    * - 0x000A
      - REFUSED
-     - rc
+     - wc
      - 0
-     - refused writes and starts, saturating; a write of any value clears it
+     - refused writes and starts, saturating; a write of any value clears it,
+       a read leaves it
    * - 0x000B
      - DROPPED
      - ro
@@ -205,7 +218,8 @@ adds one to REFUSED.
      - CFD
      - cfg
      - 0x0068
-     - lane ``l``: [3:0] F, [5:4] D, [7:6] P (reset F = 8, D = 2, P = 1)
+     - lane ``l``: [3:0] F, [5:4] D, [7:6] P (reset F = 8, D = 2, P = 1);
+       F = 0 is stored, read back and used as 0
    * - 0x0108 + 0x40 l + c
      - PED
      - cfg
@@ -225,7 +239,8 @@ adds one to REFUSED.
 
 A write of the low half of a template word is held in the lane's staging
 register, and a write of the high half writes the whole word into the
-template memory. A read of either half reads the word from the memory. The
+template memory, with the lane's last staged low half, whatever word that half
+was written for. A read of either half reads the word from the memory. The
 BIST_FAIL bits are: [3:0] templates of lanes A to D, [7:4] hit buffers of
 lanes A to D, [8] frame buffer 0, [9] frame buffer 1. Reads of an address that
 is not listed return 0.
@@ -336,7 +351,10 @@ Contention and ordering
      - dropped, counted as above
    * - an ADC clock that stops during readout
      - its lane leaves the sort after 32 cycles without a frame bit; other
-       lanes go on; the lane returns at the next readout enable
+       lanes go on; the lane returns at the next readout enable. The word
+       captured at the clock's last rising edge reaches the FIFO only at its
+       next edge, so a reference lane whose clock stops right after a frame
+       bit hands over one frame later
    * - the reference lane's ADC stopped at the enable
      - the next enabled lane in the sort becomes the reference
    * - readout disabled with hits in flight

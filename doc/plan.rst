@@ -70,7 +70,9 @@ Sample time and lanes
 Each receiver writes one word per ADC clock: the 10-bit sample and the frame
 bit. The frame bit marks channel 0, and the channel number of every following
 word counts up from it (words after channel 7 without a new frame bit are
-numbered 7 and flagged nowhere; they are taken as channel 7). A lane reads one
+numbered 7 and flagged nowhere; they are taken as channel 7). Channel 7's
+hits from windows around a frame of other than eight words are undefined, and
+the other channels and lanes are not affected by it. A lane reads one
 word from its FIFO whenever the FIFO is not empty, so it takes one sample per
 core cycle at most and is busy in 59% of the cycles (80 MS/s against 135 MHz).
 
@@ -100,7 +102,8 @@ Readout sequence
    each other: 27 ns at 135 MHz and 23 ns at 150 MHz. A lane whose frame bit
    falls further out can also take the neighbouring frame bit and stay in
    the sort one frame off, with no timeout reported.
-4. Run. Each later frame bit read by a lane adds one to its sample time.
+4. Run. Each later frame bit read by a lane adds one to its sample time. A
+   run in which no lane aligns (for example with LANE_EN = 0) sends no frame.
 5. Timeout. An enabled lane whose FIFO delivers no frame bit for 32 core
    cycles, counted from the readout enable, leaves the sort until readout is
    next enabled. If the reference leaves before step 2 has happened, the next
@@ -108,7 +111,9 @@ Readout sequence
    taken from its next frame bit.
 
 A lane outside the sort never holds back the sorter or a frame boundary. Its
-hits already in the hit buffer are still sent.
+hits already in the hit buffer are still sent, and so are the hits of its fits
+still in progress when it leaves, in timestamp order, because the lane keeps a
+finite key until it is flushed.
 
 Stopping readout
 ~~~~~~~~~~~~~~~~
@@ -122,6 +127,13 @@ only then. Configuration writes and a new enable are refused while ``busy`` is
 high. Nothing is left in a hit buffer, the sorter or the ring, so the next run
 starts empty.
 
+``busy`` falls 3 core cycles after the rising edge of ``out_clk`` at which the
+receiver takes the last word of the last trailer. The port sets the length of
+the drain: 8 core cycles for each record still held, at most 512 in the ring
+and 1,024 in the four hit buffers, and 18 more for each frame boundary that
+those hits cross. The longest drain, with every hit in one frame, is therefore
+about 12,300 core cycles (91 us at 135 MHz).
+
 Lane arithmetic
 ---------------
 
@@ -129,7 +141,7 @@ The registers of a lane are the CFD fraction ``F`` (1 to 15), the delay ``D`` (1
 to 3), the window offset ``P`` (0 to 2), and for each channel ``c`` the pedestal
 ``PED[c]`` and the threshold ``THR[c]`` (10 bits each). A value of ``D`` of 0 is
 taken as 1 and a value of ``P`` of 3 as 2, and the register reads back the
-value taken.
+value taken. ``F`` = 0 is stored, read back and used as 0.
 
 The following holds for each channel separately, with ``r[m]`` the raw sample
 of the channel at sample time ``m``.
@@ -143,7 +155,8 @@ CFD signal
   ``m >= S + D``.
 
 Above threshold
-  ``a[m] = x[m] > THR[c]``, a signed compare.
+  ``a[m] = x[m] > THR[c]``, a signed compare in which ``THR[c]`` is taken as
+  0 to 1023. The reset value 0x3FF therefore suppresses every hit.
 
 Crossing
   There is a crossing at ``n`` when ``y[n - 1] >= 0`` and ``y[n] < 0``.
@@ -412,6 +425,17 @@ times later than a lane with a larger ``P``. A hit of the larger-``P`` lane
 therefore waits only for a hit of an earlier timestamp, or for a candidate that
 may still become one, on the other lane. Both count as contention: the sorter
 must send that earlier hit first.
+
+At the pins, with the ring empty and the port idle, the figures are these. A
+word captured at a rising ADC clock edge is written into the receiver FIFO at
+the next one, and the lane reads it at the second to fourth rising edge of
+``clk`` after that write (the pointer crossing of at most 6.0 ns and the
+two-stage synchronizer), one edge later where the synchronizer resolves late.
+A hit's record reaches ``out_data`` 8 to 15 core cycles after the hit leaves
+the sorter, and a trailer 7 to 14 core cycles after its frame closes, counted
+to the rising edge of ``out_clk`` at which the receiver takes the record's
+first word. The spread of 8 cycles is the port's wait for the start of a whole
+record (Ring and output port).
 
 The first design took the watermark as ``C - W + P + 1`` whenever the lane had
 no fit in progress. With lanes at ``P`` = 2, 0, 2, 2, a lone hit of lane A then
