@@ -8,7 +8,7 @@
    logic [15:0]         crc;
  
    logic                hold_valid;
-@@ -109,7 +110,7 @@
+@@ -115,7 +116,7 @@
    logic [15:0]         crc_body;
    logic [15:0]         crc_trailer;
  
@@ -17,7 +17,7 @@
    assign hit_record = {hold_hit[HIT_BITS-1:1], hold_hit[0] | hold_late};
    assign body       = (state == STATE_HEADER) ? header : hit_record;
  
-@@ -264,6 +265,21 @@
+@@ -270,6 +271,21 @@
      end
    end
  

@@ -99,7 +99,13 @@ module roc_frame_assembler
   assign write_hit     = hit_now & record_ready;
   assign write_trailer = close_now & record_ready;
 
-  assign hit_ready = ~hold_valid | write_hit;
+  // once the close timer has run out, no hit leaves the sorter until the trailer is written:
+  // the held hit of the frame is still written into it, and every later hit goes into the
+  // next frame, as a late hit if its timestamp lies before that frame's start
+  logic close_wait;
+
+  assign close_wait = (state == STATE_OPEN) & timer_done;
+  assign hit_ready  = (~hold_valid | write_hit) & (~close_wait | write_trailer);
 
   // records
   logic [HIT_BITS-1:0] header;

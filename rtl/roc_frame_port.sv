@@ -79,11 +79,17 @@ module roc_frame_port
       word_valid      <= 1'b0;
       frames_sent     <= '0;
     end else if (clear | run_start) begin
+      // the words already sent since the last trailer stay counted, and a slot of this
+      // cycle is an idle word, so that the next header follows 4m + 1 idle words
       active          <= 1'b0;
       word            <= '0;
       current_trailer <= 1'b0;
-      between_frames  <= 1'b1;
-      idle_words      <= '0;
+      if (active) begin
+        between_frames <= 1'b1;
+        idle_words     <= '0;
+      end else if (word_slot) begin
+        idle_words <= idle_words + 2'd1;
+      end
       if (run_start) begin
         frames_sent <= '0;
       end
