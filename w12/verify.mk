@@ -62,7 +62,14 @@ $(W12_UNIT_DIR)/lane_drop/Vlane_drop_tb: $(W12_SRC)/patched eco/lane_drop_tb.sv
 	$(call w12_unit_build,$(@D),lane_drop_tb,$(W12_DROP_RTL) $(W12_SRC)/rtl/roc_frame_assembler.sv \
 	  $(addprefix -v ,$(ECO1_UNIT_CELLS)) eco/lane_drop_tb.sv)
 
-W12_UNIT_TESTS := latency align merge_order burst lane_drop
+$(W12_UNIT_DIR)/frame_close/Vframe_close_tb: $(W12_SRC)/patched
+	$(call w12_unit_build,$(@D),frame_close_tb,$(W12_DROP_RTL) $(W12_SRC)/rtl/roc_frame_assembler.sv \
+	  $(addprefix -v ,$(ECO1_UNIT_CELLS)) $(W12_TESTS)/frame_close_tb.sv)
+
+$(W12_UNIT_DIR)/frame_gap/Vframe_gap_tb: $(W12_SRC)/patched
+	$(call w12_unit_build,$(@D),frame_gap_tb,$(W12_RTL) $(W12_MODELS) $(W12_TESTS)/frame_gap_tb.sv)
+
+W12_UNIT_TESTS := latency align merge_order burst lane_drop frame_close frame_gap
 
 w12-unit-build: $(foreach t,$(W12_UNIT_TESTS),$(W12_UNIT_DIR)/$(t)/V$(t)_tb) $(W12_UNIT_DIR)/cases/latency.hex
 
@@ -78,12 +85,15 @@ last=$$(grep -v '^- ' $(1)/$(4).log | tail -1 || true); \
 if [ $$status -eq 0 ] && [ "$$last" = "TEST PASS" ]; then verdict=PASS; else verdict=FAIL; fi;
 endef
 
-# A run is test|arguments|log. The burst runs at both grades; the alignment runs are those of the
-# base, at each grade's skew limit.
+# A run is test|arguments|log. The burst runs at both grades; the alignment and frame runs are
+# those of the base, the alignment runs at each grade's skew limit.
 W12_UNIT_RUNS := 'latency|+cases=$(W12_UNIT_DIR)/cases|run' 'merge_order||run' 'lane_drop||run' \
 	'burst|+period_ns=7.407|run_135' 'burst|+period_ns=6.667|run_150' \
 	$(foreach s,1 2 3,'align|+period_ns=6.667 +skew_ns=23 +crossing_ns=6 +late_sync=1 +seed=$(s)|run_150_$(s)') \
-	$(foreach s,1 2 3,'align|+period_ns=7.407 +skew_ns=27 +crossing_ns=6 +late_sync=1 +seed=$(s)|run_135_$(s)')
+	$(foreach s,1 2 3,'align|+period_ns=7.407 +skew_ns=27 +crossing_ns=6 +late_sync=1 +seed=$(s)|run_135_$(s)') \
+	'frame_close|+seed=1 +frame_k=8|run_1' 'frame_close|+seed=2 +frame_k=9|run_2' \
+	'frame_close|+seed=3 +frame_k=12|run_3' \
+	$(foreach s,1 2,'frame_gap|+seed=$(s)|run_$(s)')
 
 w12-unit: w12-unit-build
 	@failed=0; \
@@ -99,14 +109,17 @@ w12-unit: w12-unit-build
 # Bad inputs. Each item is test|arguments|folder|message: the latency bound one cycle under the
 # derivative's 28 cycles, lane hits written five cycles late (33 cycles against the bound of 32),
 # a window store of W + 3 that loses the seventh and eighth window of each burst, the lane drop
-# flags taken a cycle late, and the base's negative runs of the merge order and the alignment.
+# flags taken a cycle late, the base's negative runs of the merge order and the alignment, and
+# the two released faults of the frame unit.
 W12_NEGATIVE := $(W12_UNIT_DIR)/negative
 W12_NEGATIVE_RUNS := 'latency|+cases=$(W12_UNIT_DIR)/cases +bound=27|latency|latency [0-9]+ cycles above 27' \
 	'latency|+cases=$(W12_UNIT_DIR)/cases|late_hits|latency [0-9]+ cycles above 32' \
 	'burst|+period_ns=7.407|short_store|burst of lane A at P 0 gave hits' \
 	'lane_drop||late_drop|header [0-9]+ .* reports lanes [01]+, expected' \
 	'merge_order|+early_lane=1|merge_order|out of order' \
-	'align|+period_ns=6.667 +skew_ns=45 +seed=1|align|lane .* timed out'
+	'align|+period_ns=6.667 +skew_ns=45 +seed=1|align|lane .* timed out' \
+	'frame_close|+seed=1 +frame_k=8|close_timer|hits left the sorter after the close of their frame' \
+	'frame_gap|+seed=1|port_gap|low words between a trailer and the next header'
 
 $(W12_NEGATIVE)/late_hits/roc_lane.sv: $(W12_SRC)/patched
 	@mkdir -p $(@D)
@@ -128,6 +141,24 @@ $(W12_NEGATIVE)/late_drop/roc_frame_assembler.sv: $(W12_SRC)/patched
 	  -e 's/\bdrop\b/drop_late/g unless $$old{$$_}; print }' \
 	  rtl/roc_frame_assembler.sv $(W12_SRC)/rtl/roc_frame_assembler.sv > $@
 	test "$$(grep -c '\<drop_late\>' $@)" -gt 2
+
+# The base's fault patches on the derivative's copies. The change level's lane flags move the
+# assembler's lines, so an offset is taken here, and still no fuzzy match.
+$(W12_NEGATIVE)/%/patched: tests/faults/%.patch $(W12_SRC)/patched
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cd $(W12_SRC) && cp --parents $$(sed -n 's|^+++ b/||p' $(CURDIR)/$<) $(CURDIR)/$(@D)/
+	patch -p1 -d $(@D) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $< > $(@D)/patch.log
+	! grep -E 'fuzz' $(@D)/patch.log
+	touch $@
+
+$(W12_NEGATIVE)/close_timer/Vframe_close_tb: $(W12_NEGATIVE)/close_timer/patched
+	$(call w12_unit_build,$(@D),frame_close_tb,$(W12_DROP_RTL) $(@D)/rtl/roc_frame_assembler.sv \
+	  $(addprefix -v ,$(ECO1_UNIT_CELLS)) $(W12_TESTS)/frame_close_tb.sv)
+
+$(W12_NEGATIVE)/port_gap/Vframe_gap_tb: $(W12_NEGATIVE)/port_gap/patched
+	$(call w12_unit_build,$(@D),frame_gap_tb,$(filter-out %/roc_frame_port.sv,$(W12_RTL)) \
+	  $(@D)/rtl/roc_frame_port.sv $(W12_MODELS) $(W12_TESTS)/frame_gap_tb.sv)
 
 $(W12_NEGATIVE)/latency/Vlatency_tb: $(W12_UNIT_DIR)/latency/Vlatency_tb
 	@mkdir -p $(@D)
@@ -153,7 +184,7 @@ $(W12_NEGATIVE)/align/Valign_tb: $(W12_UNIT_DIR)/align/Valign_tb
 w12-unit-negative: $(W12_UNIT_DIR)/cases/latency.hex $(W12_NEGATIVE)/latency/Vlatency_tb \
 	  $(W12_NEGATIVE)/late_hits/Vlatency_tb $(W12_NEGATIVE)/short_store/Vburst_tb \
 	  $(W12_NEGATIVE)/late_drop/Vlane_drop_tb $(W12_NEGATIVE)/merge_order/Vmerge_order_tb \
-	  $(W12_NEGATIVE)/align/Valign_tb
+	  $(W12_NEGATIVE)/align/Valign_tb $(W12_NEGATIVE)/close_timer/Vframe_close_tb $(W12_NEGATIVE)/port_gap/Vframe_gap_tb
 	@failed=0; \
 	for item in $(W12_NEGATIVE_RUNS); do \
 	  test=$${item%%|*}; rest=$${item#*|}; args=$${rest%%|*}; rest=$${rest#*|}; folder=$${rest%%|*}; \
