@@ -20,6 +20,8 @@ SLEW_NONE = re.compile(r"^SLEW (\S+) unlimited$")
 SLEW = re.compile(r"^SLEW (\S+) limit ([\d.]+) pins (\d+) worst ([\d.]+) at (\S+) over (\d+)$")
 EARLY = re.compile(r"^EARLY (\S+) arrival (-?[\d.]+) lead (-?[\d.]+) over (\S+)$")
 SPREAD = re.compile(r"^SPREAD (\S+) sinks (\d+) skew (-?[\d.]+)$")
+INSERTION = re.compile(r"^INSERTION (\S+) (-?[\d.]+) at (\S+)$")
+RECONVERGENT = re.compile(r"^RECONVERGENT (\d+) ?(\S*)$")
 
 
 def run(tool, script, out, mode, corner, args):
@@ -49,6 +51,8 @@ def parse(report):
     slews = {}
     leads = {}
     spreads = {}
+    latest = {}
+    reconvergent = None
     ended = False
     for line in open(report).read().splitlines():
         if ended:
@@ -71,10 +75,23 @@ def parse(report):
             leads[match.group(1)] = (float(match.group(3)), match.group(4))
         elif match := SPREAD.match(line):
             spreads[match.group(1)] = (int(match.group(2)), float(match.group(3)))
+        elif match := INSERTION.match(line):
+            latest[match.group(1)] = (float(match.group(2)), match.group(3))
+        elif match := RECONVERGENT.match(line):
+            reconvergent = int(match.group(1))
+            reconvergent_pin = match.group(2)
         else:
             raise ValueError(f"unparsed line: {line}")
-    if not ended or tree is None:
+    if not ended or tree is None or reconvergent is None:
         raise ValueError("report cut short")
+    # a sink reached by two routes would have no single common path with the others
+    if reconvergent:
+        raise ValueError(f"{reconvergent} clock pins reached by more than one route, such as {reconvergent_pin}, with sinks below them")
+    for clock, figures in clocks.items():
+        if figures is not None:
+            if latest.get(clock, (None,))[0] != figures[1]:
+                raise ValueError(f"{clock} has no insertion line that matches its figures")
+            clocks[clock] = figures + (latest[clock][1],)
     if not clocks.get("clk"):
         raise ValueError("clk has no sinks")
     return tree, clocks, slews, leads, spreads
@@ -130,8 +147,9 @@ def main():
         for clock, figures in clocks.items():
             if figures is None:
                 continue
-            sinks, insertion, skew, earliest, latest = figures
+            sinks, insertion, skew, skew_early, skew_late, latest = figures
             rows.append(f"{mode:5} {corner:4} {clock:9} {sinks:6d} {insertion:9.3f} {skew:7.3f}  {latest}")
+            rows.append(f"{'':41} skew from {skew_early} to {skew_late}")
             for kind, value, limit in (("insertion", insertion, args.insertion), ("skew", skew, args.skew)):
                 if value > limit:
                     problems.append(f"{mode} {corner} {clock}: {kind} {value:.3f} ns over {limit} ns")

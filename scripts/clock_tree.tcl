@@ -42,11 +42,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set wires estimated
 }
 
-# The tree is judged without the derates of the constraints, which the timing checks apply on
-# top of it.
 set_propagated_clock [all_clocks]
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
 
 # clock network of each clock: every pin that carries it, from its sources
 proc carries {pin clock} {
@@ -70,10 +66,18 @@ proc loads_of {net} {
   return $loads
 }
 
+# parent of each pin of a network, for the common path of two sinks, which
+# ends at a register's data pin
+set register_data [dict create]
+foreach pin [all_registers -data_pins] {
+  dict set register_data [get_full_name $pin] 1
+}
 set largest_fanout 0
+set reconvergent {}
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
   set network($name) {}
+  set parents($name) [dict create]
   set queue [get_property $clock sources]
   set seen [dict create]
   while {[llength $queue] > 0} {
@@ -85,6 +89,9 @@ foreach clock [all_clocks] {
     }
     dict set seen $key 1
     lappend network($name) $pin
+    if {![dict exists $parents($name) $key]} {
+      dict set parents($name) $key {}
+    }
     if {[get_property $pin is_port]} {
       set net [get_nets -quiet $key]
     } else {
@@ -99,14 +106,26 @@ foreach clock [all_clocks] {
       if {![carries $load $name]} {
         continue
       }
+      set load_name [get_full_name $load]
+      if {[dict exists $seen $load_name]} {
+        lappend reconvergent $name:$load_name
+        continue
+      }
       lappend network($name) $load
-      dict set seen [get_full_name $load] 1
+      dict set seen $load_name 1
+      dict set parents($name) $load_name $key
       set inst [get_cells -quiet -of_objects $load]
-      if {$inst eq ""} {
+      if {$inst eq "" || [dict exists $register_data $load_name]} {
         continue
       }
       foreach output [get_pins -quiet -of_objects $inst -filter "direction==output"] {
         if {[carries $output $name]} {
+          set output_name [get_full_name $output]
+          if {[dict exists $parents($name) $output_name]} {
+            lappend reconvergent $name:$output_name
+          } else {
+            dict set parents($name) $output_name $load_name
+          }
           lappend queue $output
         }
       }
@@ -122,8 +141,30 @@ if {$largest_fanout > 32} {
   result "TREE built $largest_fanout $wires"
 }
 
+# branches of each pin
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  set children($name) [dict create]
+  dict for {pin above} $parents($name) {
+    if {$above ne ""} {
+      dict lappend children($name) $above $pin
+    }
+  }
+}
+
+proc arrival_at {pin edge side {required 1}} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge $side]
+  if {$path eq "NULL"} {
+    if {$required} {
+      error "no arrival at [get_full_name $pin]"
+    }
+    return ""
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
 # insertion and skew over register and macro clock pins, at the rising edge of each clock,
-# which lies at time 0
+# which lies at time 0, with the derates of the constraints
 set sinks [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]]
 foreach clock [all_clocks] {
   set latest([get_full_name $clock]) {}
@@ -153,13 +194,10 @@ foreach pin $sinks {
   if {[llength $clocks] > 1} {
     error "[get_full_name $pin] is reached by [llength $clocks] clocks"
   }
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    error "no arrival at [get_full_name $pin]"
-  }
-  set arrival [expr {[$path arrival] * 1e9}]
+  set arrival [arrival_at $pin rise max]
   set name [get_full_name $pin]
   set arrival_of($name) $arrival
+  set early_arrival_of($name) [arrival_at $pin rise min]
   if {[early_sink $name]} {
     lappend early([get_full_name [lindex $clocks 0]]) [list $arrival $name]
   } else {
@@ -167,6 +205,26 @@ foreach pin $sinks {
   }
 }
 
+# The skew of two sinks is the late arrival of one less the early arrival of the
+# other, less the late and early difference on their common path, as a timing path
+# between them sees it. Over every pair, it is found at each pin of the network from
+# the latest and earliest sinks below each of its branches.
+proc common_credit {pin} {
+  set credit {}
+  foreach edge {rise fall} {
+    set late [arrival_at $pin $edge max 0]
+    set early [arrival_at $pin $edge min 0]
+    if {$late ne "" && $early ne ""} {
+      lappend credit [expr {$late - $early}]
+    }
+  }
+  if {[llength $credit] == 0} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [tcl::mathfunc::min {*}$credit]
+}
+
+set ambiguous {}
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
   set arrivals [lsort -real -index 0 $latest($name)]
@@ -174,11 +232,82 @@ foreach clock [all_clocks] {
     result "CLOCK $name sinks 0"
     continue
   }
-  lassign [lindex $arrivals 0] first first_pin
   lassign [lindex $arrivals end] last last_pin
+  foreach entry $arrivals {
+    if {![dict exists $parents($name) [lindex $entry 1]]} {
+      error "[lindex $entry 1] is outside the traced network of $name"
+    }
+  }
+
+  # latest and earliest sink below each pin, from the sinks up
+  set below [dict create]
+  foreach entry $arrivals {
+    set sink [lindex $entry 1]
+    dict set below $sink [list [list $arrival_of($sink) $sink] [list $early_arrival_of($sink) $sink]]
+  }
+  set skew 0.0
+  set skew_pair [list $last_pin $last_pin]
+  foreach pin [lreverse $network($name)] {
+    set key [get_full_name $pin]
+    set branches {}
+    set branch_pins {}
+    if {[dict exists $children($name) $key]} {
+      set branch_pins [dict get $children($name) $key]
+    }
+    foreach child $branch_pins {
+      if {[dict exists $below $child]} {
+        lappend branches [dict get $below $child]
+      }
+    }
+    if {[dict exists $below $key] && [llength $branches] > 0} {
+      lappend branches [dict get $below $key]
+    }
+    if {[llength $branches] < 2} {
+      if {[llength $branches] == 1} {
+        dict set below $key [lindex $branches 0]
+      }
+      continue
+    }
+    set credit [common_credit $pin]
+    set lates [lsort -real -decreasing -index {0 0} $branches]
+    set earlies [lsort -real -index {1 0} $branches]
+    foreach late_branch [lrange $lates 0 1] {
+      foreach early_branch [lrange $earlies 0 1] {
+        if {$late_branch eq $early_branch} {
+          continue
+        }
+        set value [expr {[lindex $late_branch 0 0] - [lindex $early_branch 1 0] - $credit}]
+        if {$value > $skew} {
+          set skew $value
+          set skew_pair [list [lindex $early_branch 1 1] [lindex $late_branch 0 1]]
+        }
+      }
+    }
+    dict set below $key [list [lindex $lates 0 0] [lindex $earlies 0 1]]
+  }
+  set roots 0
+  dict for {pin above} $parents($name) {
+    if {$above eq "" && [dict exists $below $pin]} {
+      incr roots
+    }
+  }
+  if {$roots != 1} {
+    error "$name has sinks below $roots sources"
+  }
+
+  # A pin reached by a second route, such as the clock taken as data into the
+  # logic of its data loads, matters only with sinks below it.
+  foreach entry $reconvergent {
+    set pin [string range $entry [string length $name:] end]
+    if {[string equal -length [string length $name:] $entry $name:] && [dict exists $below $pin]} {
+      lappend ambiguous $entry
+    }
+  }
   result [format "CLOCK %s sinks %d insertion %.3f skew %.3f earliest %s latest %s" \
-    $name [llength $arrivals] $last [expr {$last - $first}] $first_pin $last_pin]
+    $name [llength $arrivals] $last $skew {*}$skew_pair]
+  result [format "INSERTION %s %.3f at %s" $name $last $last_pin]
 }
+result "RECONVERGENT [llength $ambiguous] [lindex $ambiguous 0]"
 
 # lead of each early macro pin over the earliest of its reference registers,
 # and the whole spread of its clock with the early pins in it
