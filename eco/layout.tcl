@@ -258,6 +258,21 @@ foreach lane {0 1 2 3} {
     {*}[center $flop] [lindex $lanes $lane]]
 }
 
+# A net's source through buffers and inverters, and whether it is inverted
+# there. Repair buffers may stand between the not-header net and its readers.
+proc logic_source {net} {
+  set inverted 0
+  while {[set source [driver $net]] ne "NULL"} {
+    set master [[[$source getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+      break
+    }
+    set net [pin_net [$source getInst] A]
+    set inverted [expr {$kind eq "inv" ? !$inverted : $inverted}]
+  }
+  return [list $net $inverted]
+}
+
 # header bits: each header gate's loads move to an AND with the lane's flag NAND
 proc output_of {inst} {
   return [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -268,14 +283,15 @@ foreach lane {0 1 2 3} {
 
   # A NAND of the hit bit masks it with not-header on its other input. An
   # AND-OR-invert that merges the hit bit with another word leaves the mask to
-  # the NOR that it feeds, whose other input is that not-header inverted; the
-  # NOR's mask is then lifted too while the flag is written.
+  # the NOR that it feeds, whose other input is that not-header inverted,
+  # through buffers or not; the NOR's mask is then lifted too while the flag
+  # is written.
   set masks {}
   foreach gate $gates {
     if {[regexp {^sg13g2_nand2_} [[$gate getMaster] getName]]} {
       foreach iterm [$gate getITerms] {
         if {[$iterm isInputSignal] && [pin_net $gate [[$iterm getMTerm] getName]] ne [pin_net [register $assembler.hold_hit\[[expr {16 + $lane}]\]] Q]} {
-          lappend masks [$iterm getNet]
+          lappend masks [logic_source [$iterm getNet]]
         }
       }
     }
@@ -293,10 +309,11 @@ foreach lane {0 1 2 3} {
           if {![$iterm isInputSignal] || [$iterm getNet] eq $bit_net} {
             continue
           }
-          set source [driver [$iterm getNet]]
-          if {$source ne "NULL" && [regexp {^sg13g2_inv_} [[[$source getInst] getMaster] getName]] &&
-              [pin_net [$source getInst] A] in $masks} {
-            set mask_pin $iterm
+          lassign [logic_source [$iterm getNet]] root inverted
+          foreach mask $masks {
+            if {$root eq [lindex $mask 0] && $inverted != [lindex $mask 1]} {
+              set mask_pin $iterm
+            }
           }
         }
       }

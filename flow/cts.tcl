@@ -114,6 +114,7 @@ if {$divided_clock_at_registers} {
   lappend divided_clock_cells $forward
   puts "forwarded clock: [$forward getName] beside the divider"
 }
+
 set queue [list [[$cell findITerm Q] getNet]]
 set parted 0
 while {[llength $queue] > 0} {
@@ -139,6 +140,19 @@ while {[llength $queue] > 0} {
   }
 }
 puts "divider: $parted data loads parted off"
+
+# A delay cell between the forwarded clock's driver and its pad moves out_clk
+# later against the output registers, which take the divided clock through
+# the mux and two buffer stages. The output ports' hold has ns to spare.
+if {$forward_clock_delay ne ""} {
+  set pad [pad_inst out_clk]
+  set forward [lindex [lmap iterm [[pad_net out_clk c2p] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  lassign [centre $forward] forward_x forward_y
+  set delay [insert_buffer -buffer_cell $forward_clock_delay -load_pins [get_pins [$pad getName]/c2p] \
+    -location [list [um $forward_x] [um $forward_y]] -buffer_name out_clk_delay -net_name out_clk_delay]
+  set_dont_touch $delay
+  puts "forwarded clock: [get_name $delay] $forward_clock_delay in front of the pad"
+}
 
 # The buffers and inverters that placement left between the divider and the
 # divided clock's mux add to its insertion, so an even chain is bypassed.

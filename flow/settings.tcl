@@ -250,9 +250,17 @@ set test_clock_muxes {
 # Test clock muxes whose registers are held back in shift by delay cells in
 # front of the test input, and how far the earliest of those registers may
 # then lead the latest clk register (ns, slow corner, on the clock tree
-# stage's estimate). The base delays none.
-set test_clock_delays {}
-set test_clock_lead 0.4
+# stage's estimate). From the trunk the receivers' write sides led the latest
+# register by 0.6 ns in shift, 0.86 ns of skew with the OCV. Held closer, the
+# latest of them and the divider set the skew in shift instead (0.68 ns).
+set test_clock_delays {
+  u_core.u_clkrst.u_adc_mux_0.u_cell
+  u_core.u_clkrst.u_adc_mux_1.u_cell
+  u_core.u_clkrst.u_adc_mux_2.u_cell
+  u_core.u_clkrst.u_adc_mux_3.u_cell
+  u_core.u_frame.u_out_mux.u_cell
+}
+set test_clock_lead 0.3
 # Root gates that lead the tree by design, their clock input and the root
 # gate whose clock input they take after the tree. The tree builder balances
 # every branch behind a gate against the rest, so their input is taken off
@@ -265,10 +273,14 @@ set early_clock_groups {}
 # the mux input behind the clock divider, and the cell that parts its data loads off
 set divided_clock_pin {u_core.u_frame.u_out_mux.u_cell A0}
 set divider_data_buffer sg13g2_buf_1
-# The mux stays where placement put it, at the base beside the output
-# registers. A level whose placement pulls it away sets this to 1, and the mux
-# then stands at the centre of the registers on its clock.
-set divided_clock_at_registers 0
+# The mux stands at the centre of the registers on its clock, and the divider
+# and the forwarded clock's driver beside it (1), or where placement put them
+# (0). Left at the pad, the forwarded clock's driver gave out_clk a sharp edge
+# into the pad and a clock 0.2 ns earlier, against the output ports' setup.
+set divided_clock_at_registers 1
+# delay cell in front of the out_clk pad, or none; at 150 MHz out_data[0] to
+# [3] missed setup by 0.1 ns, since their scan output muxes add 0.2 ns
+set forward_clock_delay sg13g2_dlygate4sd2_1
 # delay cells in front of the divider's clock pin and the output mux's test
 # input, longest first, and how far short of the earliest other clk register
 # the registers behind them may stop (ns, slow corner)
@@ -278,7 +290,7 @@ set clock_delay_limit 4
 # The divider aims at the earliest other clk register (earliest), or, where
 # that comes first, at no more than divider_lead ahead of the latest one
 # (lead), the rule of the ECO stage.
-set divider_aim earliest
+set divider_aim lead
 # hold into the memories needs more than the uncertainty
 set hold_margin 0.1
 
@@ -313,9 +325,12 @@ set eco_setup_margin 0.1
 # The base's ECO only sizes a few cells an end. A level that sets this also
 # buffers the ends that still miss after that.
 set eco_buffering 0
-# the divider's lead on the latest clk register after the eco, inside the clk
-# skew limit of 0.7 ns, and the shortest cell a delay cell may become
-set divider_lead 0.45
+# The divider's lead on the latest clk register, in the clock tree stage and
+# after the eco. With the OCV the divided clock's insertion is the divider's
+# arrival and about 0.98 ns behind it, and the divider's skew against the
+# latest register grows by about 0.1 ns over its lead, so the lead sits
+# between the two limits. Then the shortest cell a delay cell may become.
+set divider_lead 0.54
 set divider_delay_shortest sg13g2_buf_1
 
 # finish

@@ -44,30 +44,20 @@ set early_clock_groups {
 # the clock tree's aim for that lead at the slow corner (ns)
 set early_clock_lead {0.8 1.6}
 
-# Placement puts the divided clock's mux in the frame channel, 300 um from
-# the output registers, so it stands at their centre, as at the base.
-set divided_clock_at_registers 1
-# The larger tree puts the earliest clk register later than at the base, and
-# a divider aligned to it takes clk_div2 past its insertion limit. The
-# divider therefore leads the latest clk register by up to 0.55 ns, inside
-# the skew limit of 0.7 ns, in the clock tree stage and the ECO.
-set divider_aim lead
-set divider_lead 0.55
+# The larger tree puts the latest clk register 0.27 ns later than at the
+# base. A lead of 0.55 ns took the divider's skew with the OCV to 0.74 ns, so
+# the lead is that of the skew limit, and the divided clock's insertion
+# misses its limit by the rest.
+set divider_lead 0.45
+# The derivative's output ports meet setup at 150 MHz without a delay in
+# front of the out_clk pad, and with it the tree builder took the divider
+# for an ordinary register, 1.25 ns later.
+set forward_clock_delay {}
 set fence_leaf_master sg13g2_buf_4
-# In shift the receivers' write sides take clk from the end of the trunk and
-# came out 0.75 ns ahead of lane D's latest register (w12-route-1). From the
-# tree's estimate to the routed chip they came up to 0.10 ns earlier and the
-# latest register 0.13 ns later, so delay cells hold each write side within
-# the default 0.4 ns of the latest register at the tree. The output
-# registers, aimed at the earliest functional register, are then the
-# earliest sinks in shift (0.65 ns), so they are held the same way.
-set test_clock_delays {
-  u_core.u_clkrst.u_adc_mux_0.u_cell
-  u_core.u_clkrst.u_adc_mux_1.u_cell
-  u_core.u_clkrst.u_adc_mux_2.u_cell
-  u_core.u_clkrst.u_adc_mux_3.u_cell
-  u_core.u_frame.u_out_mux.u_cell
-}
+# The lockup latches behind the receivers come out earliest in shift, 0.75 ns
+# of skew with the OCV against lane D's latest register at a lead of 0.25 ns
+# and 0.80 ns at 0.3 ns, so the receivers are held closer than at the base.
+set test_clock_lead 0.25
 # The detailed route takes up to 0.1 ns of hold at the fast corner from the
 # receivers' paths into the lanes in shift (0.05 ns at the base), and the
 # ECO sees the slow corner alone, so the global route aims further.
