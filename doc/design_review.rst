@@ -217,6 +217,40 @@ Findings after the RTL freeze
        and checked exactly. A FIFO that took words keeps lane C in the sort
        for up to eight more cycles, and S moves to the next frame.
      - ``stopclk``, last run, and the sign-off mutants check
+   * - With the ring full, a frame did not close at boundary + 32. The held
+       hit of the open frame won over the close timer, and the input register
+       took the next hit from the sorter in the cycle of its write, so the
+       close waited for the first hit of the next frame. Random samples on
+       every channel put 255 to 370 hits that left the sorter up to 2,087
+       cycles after the boundary into the frame without the late flag, at
+       every level.
+     - serious
+     - Once the timer has run out, no hit leaves the sorter until the
+       trailer is written. The held hit still goes into the frame, and every
+       later hit into the next one, late if its timestamp lies before that
+       frame's start.
+     - ``frame_close`` unit test, three frame lengths; it fails on the
+       released assembler (``unit-negative``)
+   * - The first header of a run did not follow the last trailer after
+       4m + 1 low words. Run start and the end of BIST cleared the port's
+       count of low words and skipped that cycle's word slot, so a receiver
+       counted 4m + 3 low words between runs and 4m around BIST or a run
+       without aligned lanes.
+     - serious
+     - Run start and the end of BIST keep the count, and their word slot
+       counts as a low word. A record cut by them restarts it.
+     - ``frame_gap`` unit test, back-to-back runs, BIST and runs without
+       aligned lanes; it fails on the released port (``unit-negative``)
+   * - The clock check judged insertion and skew without the OCV of the
+       targets. With it the derivative's clk_div2 insertion is over 3.5 ns
+       and the base's skew in shift was 0.86 ns.
+     - moderate
+     - The check takes the late and early derates of the constraints and
+       removes the common path's difference from each pair's skew. The base's
+       divider leads the latest clk register by 0.54 ns and its receivers
+       are held within 0.3 ns in shift. The derivative misses its clk_div2
+       insertion and its skew in shift (Open weaknesses).
+     - own clock check on all three layouts at both grades
 
 Review of the register clock gates
 ----------------------------------
@@ -714,6 +748,34 @@ Open weaknesses
      - seeds 1 to 24 of the workload run on the derivative's and the base's
        RTL, and seeds 1 to 6 and all ones on the derivative's synthesized
        netlist, at 6.667 ns, with Verilator's random initial values
+   * - The derivative's clock tree misses two targets with the OCV: clk_div2
+       reaches its output registers 3.74 ns after the pad, and in shift the
+       lockup latches behind the receivers lead lane D's latest register by
+       0.75 ns of skew. The divider must lead the latest clk register by
+       about 0.75 ns for the insertion, which alone takes the skew past
+       0.7 ns, and the receivers' lockup latches stand on leaves of their own
+       ahead of the registers that their delay cells are aimed at.
+     - moderate
+     - No fix in this release. A lead of 0.45 ns keeps the divider within
+       the skew limit, and 0.25 ns of lead for the receivers gave the least
+       shift skew of the leads tried (0.30 ns gave 0.80 ns). Both misses
+       stand in the pending list.
+     - own clock check of ``roc_w12`` and ``roc_w12_150``
+   * - The frame unit's new unit tests model what they do not drive.
+       ``frame_close`` takes the ring as one free entry every 8 or 9 cycles,
+       not the frame buffers with their write and read conflicts, and under
+       the full ring every close found a hit of the frame held, so the case
+       of a trailer in the first slot is met only with the ring free.
+       ``frame_gap`` runs with quiet ADCs and no hits, so the 4m rule inside
+       a frame is hardly reached, and it reads internal signals of
+       ``roc_core`` by name. The port's branch for a record cut by run start
+       or the end of BIST is reached by no test; it needs a run start or a
+       BIST end while the port sends, which the drain rules out.
+     - minor
+     - The chip bench's saturating runs cover the frame buffers and the 4m
+       rule with hits, and the port's cut-record branch keeps the behaviour
+       of the released port.
+     - ``frame_close`` and ``frame_gap``; sign-off bench
    * - Release 1.2: the four lane drop flags are outside the scan chains.
      - minor
      - They hold 0 through every scan load, so no scan pattern sees an

@@ -1033,9 +1033,21 @@ static IR drop is at most 3% on each rail.
 Clock tree
   Insertion delay at most 3.5 ns from the ``clk`` pad and skew at most 0.7 ns
   for each clock over its registers and macro clock pins, with the root gates
-  in the path. Registers on ``clk_div2`` count their insertion from the ``clk``
-  pad through the divider. The trunk runs from the west pad to the center, and
-  each root gate sits at the center of its lane.
+  in the path, both with the OCV of the constraints. The insertion is the
+  latest late arrival, and the skew of two pins the late arrival at one less
+  the early arrival at the other, less the difference on their common path.
+  Registers on ``clk_div2`` count their insertion from the ``clk`` pad
+  through the divider. The trunk runs from the west pad to the center, and
+  each root gate sits at the center of its lane. The divider leads the
+  latest ``clk`` register by 0.54 ns: about 0.98 ns of ``clk_div2``'s
+  insertion lies behind it, and its skew against that register is the lead
+  and about 0.1 ns. The divided clock's mux stands at the centre of the
+  output registers, with the divider and the forwarded clock's driver beside
+  it, and a delay cell in front of the ``out_clk`` pad moves the forwarded
+  clock later against the output registers. In shift the receivers and the
+  output registers take ``clk`` through the test inputs of their clock
+  muxes, which delay cells hold within 0.3 ns of the latest ``clk``
+  register.
 
 Timing across levels
   The chip is one flat level, so it is timed flat by the sign-off command
@@ -1541,13 +1553,12 @@ template macros' clock pins, whose arrival is set by the lead instead. The
 whole spread of ``clk`` with them in it is the lead plus the tree's own skew,
 about 1.5 to 2 ns, and the clock check reports it beside the skew. The
 insertion limit of 3.5 ns holds for every sink. The divider of ``clk_div2``
-leads the latest ``clk`` register by at most 0.55 ns, inside the skew limit,
-or is aligned to the earliest ``clk`` register where that is earlier, and
-never to a template macro. Aligned to the earliest register, as at the base,
-it took the divided clock to 3.72 ns with the derivative's larger tree. The
-divided clock's mux stands at the centre of the output registers and the
-forwarded clock's driver beside the divider, so that the wire to the
-``out_clk`` pad lies in the forwarded clock's path, as at the base.
+leads the latest ``clk`` register by 0.45 ns, the most that the skew limit
+leaves with the OCV, and never aims at a template macro. With the
+derivative's larger tree that takes the divided clock to 3.74 ns, over its
+limit (design review, Open weaknesses). The out_clk delay cell of the base is
+left out, since the output ports meet setup without it. In shift the
+receivers are held within 0.25 ns of the latest ``clk`` register.
 
 The kit's datasheet of the 512x32 describes a one-cycle access and gives a
 clock to data out of 6.45 ns at the slow corner, within the 6.667 ns period,
