@@ -208,7 +208,7 @@ check-eco1-bench: $(CORNER_LIB) eco1-src eco1-model-check
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_eco1
 
 # the change's unit bench of the cycle rule, and both benches seen to fail on bad designs
-check-eco1-unit: eco1-unit eco1-unit-negative eco1-bench-negative
+check-eco1-unit: eco1-unit eco1-unit-negative eco1-bench-negative eco1-frame-unit
 
 # the base's and the change's netlists unit by unit, and the comparison seen to fail
 check-eco1-units: eco1-unit-compare eco1-unit-compare-negative

@@ -9,7 +9,7 @@ BENCH_BUILD_FLAGS = -MAKEFLAGS "-f $(CURDIR)/tests/bench_build.mk"
 ECO1_UNIT_RTL = $(addprefix $(ECO1_SRC)/rtl/,roc_pkg.sv roc_clock_gate.sv roc_frame_crc.sv)
 ECO1_UNIT_CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-.PHONY: eco1-unit eco1-unit-negative eco1-bench-negative
+.PHONY: eco1-unit eco1-unit-negative eco1-bench-negative eco1-frame-unit
 
 # $(call eco1_unit_build,DIR,ASSEMBLER)
 define eco1_unit_build
@@ -34,6 +34,22 @@ eco1-unit: eco1-src
 	grep -E '^(ERROR|lane [0-9]|[0-9]+ empty)' $(ECO1_UNIT_DIR)/patched/run.log | head -24 || true; \
 	echo "$$verdict lane_drop"; \
 	test $$verdict = PASS
+
+# the frame unit's close and gap tests on the change level's sources
+eco1-frame-unit: eco1-src
+	$(call unit_build,$(ECO1_UNIT_DIR)/frame_close,frame_close_tb,$(ECO1_UNIT_RTL) \
+	  $(ECO1_SRC)/rtl/roc_frame_assembler.sv $(addprefix -v ,$(ECO1_UNIT_CELLS)) tests/frame_close_tb.sv)
+	$(call unit_build,$(ECO1_UNIT_DIR)/frame_gap,frame_gap_tb,$(ECO1_RTL) $(UNIT_MODELS) tests/frame_gap_tb.sv)
+	@failed=0; \
+	for item in 'frame_close|+seed=1 +frame_k=8|run_1' 'frame_close|+seed=3 +frame_k=12|run_3' \
+	    'frame_gap|+seed=1|run_1'; do \
+	  test=$${item%%|*}; rest=$${item#*|}; args=$${rest%%|*}; log=$${rest#*|}; \
+	  $(call unit_run,$${test},$${args},$${log},$(ECO1_UNIT_DIR)/$${test}) \
+	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
+	  printf '%-4s %-12s %-28s %6.2f s\n' $$verdict $$test "$$args" $$seconds; \
+	  grep -E '^(FIGURE|ERROR)' $(ECO1_UNIT_DIR)/$$test/$$log.log | head -6 || true; \
+	done; \
+	test $$failed -eq 0
 
 # The flag logic of the patched assembler takes the lane drops a cycle late: every line that
 # the patch adds reads a registered copy of drop. A drop in the cycle before a header then
