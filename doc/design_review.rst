@@ -240,7 +240,9 @@ Findings after the RTL freeze
      - Run start and the end of BIST keep the count, and their word slot
        counts as a low word. A record cut by them restarts it.
      - ``frame_gap`` unit test, back-to-back runs, BIST and runs without
-       aligned lanes; it fails on the released port (``unit-negative``)
+       aligned lanes; it fails on the released port and on sign-off's
+       mutant of the new slot count (survivor 98 of ``roc`` in signoff-16),
+       which the locked bench leaves alive (``unit-negative``)
    * - The clock check judged insertion and skew without the OCV of the
        targets. With it the derivative's clk_div2 insertion is over 3.5 ns
        and the base's skew in shift was 0.86 ns.

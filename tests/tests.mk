@@ -77,7 +77,8 @@ $(UNIT_FAULTS)/close_timer/Vframe_close_tb: $(UNIT_FAULTS)/close_timer/patched t
 	$(call unit_build,$(@D),frame_close_tb,$(UNIT_ASSEMBLER_RTL) $(@D)/rtl/roc_frame_assembler.sv \
 	  $(addprefix -v ,$(UNIT_CELLS)) tests/frame_close_tb.sv)
 
-$(UNIT_FAULTS)/port_gap/Vframe_gap_tb: $(UNIT_FAULTS)/port_gap/patched tests/frame_gap_tb.sv
+$(UNIT_FAULTS)/port_gap/Vframe_gap_tb $(UNIT_FAULTS)/port_slot/Vframe_gap_tb: $(UNIT_FAULTS)/%/Vframe_gap_tb: \
+	  $(UNIT_FAULTS)/%/patched tests/frame_gap_tb.sv
 	$(call unit_build,$(@D),frame_gap_tb,$(filter-out rtl/roc_frame_port.sv,$(RTL_FILES)) \
 	  $(@D)/rtl/roc_frame_port.sv $(UNIT_MODELS) tests/frame_gap_tb.sv)
 
@@ -121,16 +122,19 @@ unit: unit-cases-check unit-build
 
 # Each bad input must make its test fail with the given message: a latency bound of 20
 # cycles, a model lane whose watermark is not delayed by its write-to-head latency, a
-# frame-bit skew at 150 MHz that puts a lane's frame bit past the alignment window, and the
-# two released faults of the frame unit. An item is test|arguments|folder|message, with the
-# folder under $(UNIT_DIR) that holds the build.
+# frame-bit skew at 150 MHz that puts a lane's frame bit past the alignment window, the
+# two released faults of the frame unit, and the sign-off mutant that the locked bench leaves
+# alive in the port (the low word of a run start's slot counted wrong). An item is
+# test|arguments|folder|message, with the folder under $(UNIT_DIR) that holds the build.
 UNIT_NEGATIVE_RUNS := 'latency|+bound=20|latency|latency .* above 20' \
 	'merge_order|+early_lane=1|merge_order|out of order' \
 	'align|+period_ns=6.667 +skew_ns=45 +seed=1|align|lane .* timed out' \
 	'frame_close|+seed=1 +frame_k=8|faults/close_timer|hits left the sorter after the close of their frame' \
-	'frame_gap|+seed=1|faults/port_gap|low words between a trailer and the next header'
+	'frame_gap|+seed=1|faults/port_gap|low words between a trailer and the next header' \
+	'frame_gap|+seed=1|faults/port_slot|low words between a trailer and the next header'
 
-unit-negative: unit-build $(UNIT_FAULTS)/close_timer/Vframe_close_tb $(UNIT_FAULTS)/port_gap/Vframe_gap_tb
+unit-negative: unit-build $(UNIT_FAULTS)/close_timer/Vframe_close_tb $(UNIT_FAULTS)/port_gap/Vframe_gap_tb \
+	  $(UNIT_FAULTS)/port_slot/Vframe_gap_tb
 	@failed=0; \
 	for item in $(UNIT_NEGATIVE_RUNS); do \
 	  test=$${item%%|*}; rest=$${item#*|}; args=$${rest%%|*}; rest=$${rest#*|}; folder=$${rest%%|*}; \
