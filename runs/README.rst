@@ -407,23 +407,41 @@ before the clock tree use ideal clocks.
      - 0
      - 0 markers
      - 25 and 26 checks passed, gatesim, mutants and rtl not ended
+   * - relayout-1
+     - ac676df
+     - the three layouts after the frame unit's repair, clock targets with the OCV
+     - +0.768 (135), +0.295 (150); derivative +0.813 (135), +0.156 (150), flow's extraction
+     - 0.00
+     - +0.048; derivative +0.064
+     - 0
+     - 0 markers
+     - base clk_div2 3.422 ns, skew 0.678 ns; derivative 3.743 ns and 0.748 ns, over
+   * - signoff-16
+     - ac676df
+     - full sign-off of the six levels (``--record``) and the own checks
+     - +0.768 (135), +0.295 (150); derivative +0.813 (135), +0.156 (150)
+     - 0.00
+     - +0.048; derivative +0.063
+     - 0
+     - 0 markers
+     - 1,239,059 and 1,473,117; six levels SIGNOFF PASS; 34 of 36 own checks pass, the derivative's clock check fails at both grades (pending)
 
 ci-15.rst records why the CI of af89902 failed and the CI run of ea6687c
 that passed after the fix, ci-17.rst the first CI with the derivative's
-checks, and ci-18.rst the CI of the release's harness and recipe fixes. sram-cycle-1.rst is a transistor-level run of the 512x32 template
+checks, ci-18.rst the CI of the release's harness and recipe fixes, and
+ci-19.rst the CI of the frame unit's repair. sram-cycle-1.rst is a transistor-level run of the 512x32 template
 memory's back-to-back reads at the slow corner, and w12-place-1.png the
 derivative's first placement.
 
 runs/timing/ holds excerpts of the timing reports of every level at both
 grades (``make timing-excerpts-all RUN=NAME``; the run is named in each
-file), from the hand-off extraction, which equals sign-off's; those of
-signoff-12 were written from the working build, whose routed DEFs and
-extraction equal the release run's; the derivative's were written from
-the release run's build. runs/routed.png is made by ``make routed-picture`` from
-the routed base layout of grade-2, and runs/w12-routed.png and
-runs/base-w12-routed.png (the base on the left, the derivative on the right)
-by ``make w12-routed-picture`` from the release run's layouts. release-1.1.rst compares release 1.1 with
-release 1.0, figure by figure, each with its run, release-1.2.rst
-release 1.2's two levels with release 1.1, release-1.3.rst release 1.3's
-four levels with release 1.2, and release-1.4.rst the derivative with the
-base.
+file), from the hand-off extraction, written from the layouts of relayout-1
+that signoff-16 signed off. runs/routed.png is made by ``make
+routed-picture``, and runs/w12-routed.png and runs/base-w12-routed.png (the
+base on the left, the derivative on the right) by ``make
+w12-routed-picture``, from the same layouts. release-1.1.rst compares
+release 1.1 with release 1.0, figure by figure, each with its run,
+release-1.2.rst release 1.2's two levels with release 1.1, release-1.3.rst
+release 1.3's four levels with release 1.2, and release-1.4.rst release
+1.4's derivative with its base; the layouts of those records are replaced by
+relayout-1's.
